@@ -12,7 +12,7 @@ VERILATOR = verilator --binary --timing -j $(TOOL_THREADS)
 SYNTH = gatesyn
 
 # exported: synthesis netlist and its inputs
-SYNTH_DIR = build/wdu/synth
+SYNTH_DIR ?= build/wdu/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/wdu.v
 SYNTH_SDC ?= constraints/wdu_func.sdc
 SYNTH_VT ?= LVT
@@ -45,7 +45,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 
 # exported: netlist or placement database for the equivalence check
 EQ_NETLIST ?= $(lastword $(wildcard $(SYNTH_NETLIST) build/wdu/wdu_scan.v build/wdu/4_place.odb))
-EQ_DIR = build/wdu/eqcheck
+EQ_DIR ?= build/wdu/eqcheck
 EQ_BUDGET_S ?= 3600
 EQ_LIBS = $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) $(MACRO_LIB)
 
