@@ -1,3 +1,15 @@
+# The 1 GHz grade is synthesized, swapped and stitched on its own at a 1.0 ns
+# core period, and placed and routed in revision B's outline with its pins.
+GRADE ?= 850MHZ
+ifeq ($(GRADE),1GHZ)
+SYNTH_DIR = build/wdu_1ghz/synth
+EQ_DIR = build/wdu_1ghz/eqcheck
+CORE_PERIOD = 1000
+export CORE_PERIOD
+else ifneq ($(GRADE),850MHZ)
+$(error GRADE is 850MHZ or 1GHZ, not $(GRADE))
+endif
+
 include tools/tools.mk
 include tools/simulation.mk
 
@@ -9,7 +21,18 @@ SHELL := /bin/bash
 # A's stitched netlist and pin file, so it neither swaps nor stitches.
 REVISION ?= A
 REVISION_A_BUILD = build/wdu
-ifeq ($(REVISION),B)
+STITCH_STAGE = $(if $(filter A,$(REVISION)),yes,)
+ifeq ($(GRADE),1GHZ)
+ifneq ($(REVISION),A)
+$(error the 1 GHz grade takes revision B's outline by GRADE=1GHZ alone, without REVISION)
+endif
+BUILD ?= build/wdu_1ghz
+FLOORPLAN_NETLIST = $(SYNTH_NETLIST)
+SCAN_SWAP = flow/scan_swap.tcl
+PLACE_START = $(BUILD)/3_stitch.odb
+FEEDS_FILE = signoff/wdu_1ghz_feeds.toml
+COMMON := flow/common.tcl flow/settings.tcl flow/settings_revb.tcl flow/settings_1ghz.tcl
+else ifeq ($(REVISION),B)
 BUILD ?= build/wdu_revb
 FLOORPLAN_NETLIST = $(REVISION_A_BUILD)/wdu_scan.v
 SCAN_SWAP =
@@ -32,14 +55,14 @@ SCAN_STITCH ?= flow/scan_stitch.tcl
 SIGNOFF_CONFIG ?= signoff/wdu.toml
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_VIEW := $(BUILD)/views/fakeregfile_128x64.lib
-export REVISION BUILD FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST PLACE_START MACRO_VIEW
+export GRADE REVISION BUILD FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST PLACE_START MACRO_VIEW
 
 .PHONY: floorplan gpl stitch place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
-.PHONY: signoff-revb own-checks-revb compare-pins
+.PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
-ifeq ($(REVISION),A)
+ifeq ($(STITCH_STAGE),yes)
 stitch: $(BUILD)/3_stitch.odb
 else
 stitch:
@@ -64,13 +87,14 @@ ci-flow: stitch
 CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	signoff run signoff/wdu_1ghz.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_stitch.def
 	LAYOUT=$(BUILD)/3_stitch.odb $(PNR) scripts/check_floorplan.tcl
 	LAYOUT=$(BUILD)/3_stitch.odb $(PNR) scripts/check_vt.tcl
 	$(MAKE) scan-sim reset-sim RESET_NETLIST=$(BUILD)/wdu_scan.v
 	$(MAKE) handoff-pin-cases
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # Each stage reruns when the content of its inputs changes. A stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -114,7 +138,7 @@ $(BUILD)/stamps/gpl.sha: $(BUILD)/1_floorplan.odb $(FUNC_SDC) $(MACRO_VIEW) $(CO
 $(BUILD)/2_gpl.odb: $(BUILD)/stamps/gpl.sha
 	$(call stage,2_gpl,gpl)
 
-ifeq ($(REVISION),A)
+ifeq ($(STITCH_STAGE),yes)
 $(BUILD)/stamps/stitch.sha: $(BUILD)/2_gpl.odb $(FUNC_SDC) $(MACRO_VIEW) $(COMMON) flow/stitch.tcl $(SCAN_STITCH) FORCE
 	$(stamp)
 
@@ -205,7 +229,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wdu_$(corner).lib) $(VIEWS)/wdu
 # pin file, and a manifest with the sign-off result that the folder comes
 # from. Revision B's abstract and GDS are moved into its own frame, whose
 # origin is its die's lower-left corner.
-SIGNOFF_NAME = $(if $(filter B,$(REVISION)),wdu_revb,wdu)
+SIGNOFF_NAME = $(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(filter B,$(REVISION)),wdu_revb,wdu))
+MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(REVISION))
 SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
 handoff: views
 	rm -rf $(HANDOFF)
@@ -220,7 +245,7 @@ handoff: views
 	  -rd gds_out=$(HANDOFF)/wdu.gds -rd top=wdu
 	python3 scripts/lef_frame.py $(HANDOFF)/wdu.def $(ABSTRACT_LEF) $(HANDOFF)/wdu.lef
 	python3 scripts/check_handoff_pins.py $(HANDOFF)/wdu_pins.tcl $(HANDOFF)/wdu.def $(HANDOFF)/wdu.lef
-	python3 scripts/handoff_manifest.py $(HANDOFF) --revision $(REVISION) \
+	python3 scripts/handoff_manifest.py $(HANDOFF) --revision $(MANIFEST_REVISION) \
 	  --commit $$(git describe --always --dirty --abbrev=40) --signoff $(SIGNOFF_REPORT)
 	ls -l $(HANDOFF)
 
@@ -250,6 +275,15 @@ enable-report: $(BUILD)/final.odb
 	ENABLE_DB=$(BUILD)/final.odb ENABLE_SPEF=$(BUILD)/final.spef $(PNR) scripts/scan_enable_report.tcl \
 	  > $(BUILD)/logs/enable.log 2>&1 || (tail -n 20 $(BUILD)/logs/enable.log; exit 1)
 	grep '^enable\.' $(BUILD)/logs/enable.log
+
+# the worst setup path at SS in func of each class of path, on a placed
+# database or, with CLASS_SPEF, a routed one
+CLASS_DB ?= $(BUILD)/4_place.odb
+path-classes:
+	@mkdir -p $(BUILD)/logs
+	CLASS_DB=$(CLASS_DB) $(if $(CLASS_SPEF),CLASS_SPEF=$(CLASS_SPEF)) $(PNR) scripts/path_classes.tcl \
+	  > $(BUILD)/logs/path_classes.log 2>&1 || (tail -n 20 $(BUILD)/logs/path_classes.log; exit 1)
+	grep -E '^(clock_tree|parasitics|class| )' $(BUILD)/logs/path_classes.log
 
 # clock insertion delay and skew on the final database, one corner a session
 skew: $(BUILD)/final.odb
@@ -299,6 +333,43 @@ compare-pins own-checks-revb:
 	@echo "$@: FAIL, run with REVISION=B"; exit 1
 endif
 
+# The project's own checks of the 1 GHz grade's final layout. It has
+# revision B's outline, utilization and west pin band, chains of its own
+# stitch, and revision A's north and west pins.
+ifeq ($(GRADE),1GHZ)
+$(REVISION_A_BUILD)/final.def:
+	$(MAKE) final GRADE=850MHZ REVISION=A BUILD=$(REVISION_A_BUILD)
+
+own-checks-1ghz: $(REVISION_A_BUILD)/final.def
+	failed=0; \
+	LAYOUT=$(BUILD)/final.odb UTILIZATION_TARGET=$(REVISION_B_UTILIZATION) UTILIZATION_CEILING_ONLY=1 \
+	  WEST_HEIGHT=$(REVISION_A_DIE_HEIGHT) $(PNR) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_vt.tcl || failed=$$((failed + 1)); \
+	python3 scripts/compare_pins.py $(REVISION_A_BUILD)/final.def $(BUILD)/final.def || failed=$$((failed + 1)); \
+	$(MAKE) skew || failed=$$((failed + 1)); \
+	$(MAKE) scan-sim SIM_DIR=$(BUILD)/sim SCAN_NETLIST=$(BUILD)/final.v \
+	  SCAN_TABLE=$(BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
+	$(MAKE) reset-sim-netlist SIM_DIR=$(BUILD)/sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	echo "own checks of the 1 GHz grade: $$failed failed"; \
+	test $$failed -eq 0
+else
+own-checks-1ghz:
+	@echo "$@: FAIL, run with GRADE=1GHZ"; exit 1
+endif
+
+# The 1 GHz grade from its own synthesis to its GDS and views, then its
+# sign-off, the project's own checks and its hand-off folder.
+GRADE_MAKE = $(MAKE) GRADE=1GHZ
+signoff-1ghz:
+	$(GRADE_MAKE) clean
+	rm -rf build/wdu_1ghz/synth
+	$(GRADE_MAKE) views picture
+	status=0; \
+	signoff run signoff/wdu_1ghz.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(GRADE_MAKE) own-checks-1ghz || status=1; \
+	$(GRADE_MAKE) enable-report handoff || status=1; \
+	exit $$status
+
 # Revision B from revision A's stitched netlist and pin file to its GDS and
 # views, then its sign-off, the project's own checks and its hand-off folder.
 REVISION_B_MAKE = $(MAKE) REVISION=B BUILD=build/wdu_revb
@@ -312,8 +383,8 @@ signoff-revb:
 	exit $$status
 
 # From a clean tree to the GDS and the views, then the whole sign-off, the
-# project's own checks and the hand-off folder, for revision A and then for
-# revision B. A sign-off
+# project's own checks and the hand-off folder, for revision A, revision B and
+# the 1 GHz grade. A sign-off
 # takes many minutes and much memory, so one such run at a time on a machine.
 signoff:
 	$(MAKE) clean
@@ -324,10 +395,11 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) enable-report handoff || status=1; \
 	$(MAKE) signoff-revb || status=1; \
+	$(MAKE) signoff-1ghz || status=1; \
 	exit $$status
 
 # feed points of the top's grid, generated into the sign-off configuration
-FEEDS_COMMAND = make feeds$(if $(filter B,$(REVISION)), REVISION=B)
+FEEDS_COMMAND = make feeds$(if $(filter B,$(REVISION)), REVISION=B)$(if $(filter 1GHZ,$(GRADE)), GRADE=1GHZ)
 feeds: $(BUILD)/final.odb scripts/feed_points.tcl
 	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/feed_points.tcl > $(BUILD)/logs/feeds.log 2>&1 \
 	  || (tail -n 20 $(BUILD)/logs/feeds.log; exit 1)

@@ -1,7 +1,16 @@
 source /opt/signoff/sdc.tcl
 
+# core period in ps
+# The 1 GHz grade sets CORE_PERIOD to 1000 in its flow and its sign-off
+# configuration. Every bound below that is one core period follows it.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 1176
+}
+
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -58,9 +67,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set_input_delay {*}$core 0 [get_ports $core_scan_in]
 set_output_delay {*}$core 0 [get_ports $core_scan_out]
 # Scan data moves only in the mode shift, which holds it to its budget, so here the chain ends are only bounded, to one core period.
-set_max_delay 1176 -from [get_ports $core_scan_in]
+set_max_delay $core_period -from [get_ports $core_scan_in]
 # Scan data moves only in the mode shift, which holds it to its budget, so here the chain ends are only bounded, to one core period.
-set_max_delay 1176 -to [get_ports $core_scan_out]
+set_max_delay $core_period -to [get_ports $core_scan_out]
 
 # ring_clk: ring
 set ring [at_mean_arrival ring_clk]
@@ -73,51 +82,51 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out[*]}]
 set_input_delay {*}$ring 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring 0 [get_ports {scan_out[15]}]
 # Scan data moves only in the mode shift, which holds it to its budget, so here the chain ends are only bounded, to one core period.
-set_max_delay 1176 -from [get_ports {scan_in[15]}]
+set_max_delay $core_period -from [get_ports {scan_in[15]}]
 # Scan data moves only in the mode shift, which holds it to its budget, so here the chain ends are only bounded, to one core period.
-set_max_delay 1176 -to [get_ports {scan_out[15]}]
+set_max_delay $core_period -to [get_ports {scan_out[15]}]
 
 # asynchronous resets
 # an arrival at the pin, from which each reset's bound is timed
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # rst_n is asserted at any time and enters through its own synchronizer, so only its delay is bounded.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stage1_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stage1_q*/D}]
 # rst_n has no clock at the pin, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stage1_q*/D}]
 # ring_rst_n is asserted at any time and enters through its own synchronizer, so only its delay is bounded.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_node.u_ring_reset_sync.stage1_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_node.u_ring_reset_sync.stage1_q*/D}]
 # ring_rst_n has no clock at the pin, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins {u_ring_node.u_ring_reset_sync.stage1_q*/D}]
 
 # crossings from ring_clk to clk
 # The threshold request enters a synchronizer, so only its delay is bounded, to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {u_ring_bridge.u_threshold_request_sync.stage1_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {u_ring_bridge.u_threshold_request_sync.stage1_q*/D}]
 # The clocks are unrelated, so a hold check on the threshold request means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_ring_bridge.u_threshold_request_sync.stage1_q*/D}]
 # The threshold word is held while the synchronized request is high, so only its delay is bounded, to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_pins {u_ring_node.send_word_q*/CLK}] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_ring_node.send_word_q*/CLK}] -to [get_clocks clk]
 # The threshold word is held while the core captures it, so a hold check means nothing.
 set_false_path -hold -from [get_pins {u_ring_node.send_word_q*/CLK}] -to [get_clocks clk]
 # The status acknowledge enters a synchronizer, so only its delay is bounded, to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {u_ring_bridge.u_status_acknowledge_sync.stage1_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {u_ring_bridge.u_status_acknowledge_sync.stage1_q*/D}]
 # The clocks are unrelated, so a hold check on the status acknowledge means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_ring_bridge.u_status_acknowledge_sync.stage1_q*/D}]
 
 # crossings from clk to ring_clk
 # The threshold acknowledge enters a synchronizer, so only its delay is bounded, to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring_node.u_threshold_acknowledge_sync.stage1_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring_node.u_threshold_acknowledge_sync.stage1_q*/D}]
 # The clocks are unrelated, so a hold check on the threshold acknowledge means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ring_node.u_threshold_acknowledge_sync.stage1_q*/D}]
 # thresholds_stale enters a synchronizer, so only its delay is bounded, to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring_node.u_thresholds_stale_sync.stage1_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring_node.u_thresholds_stale_sync.stage1_q*/D}]
 # The clocks are unrelated, so a hold check on thresholds_stale means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ring_node.u_thresholds_stale_sync.stage1_q*/D}]
 # The status request enters a synchronizer, so only its delay is bounded, to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring_node.u_status_request_sync.stage1_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ring_node.u_status_request_sync.stage1_q*/D}]
 # The clocks are unrelated, so a hold check on the status request means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ring_node.u_status_request_sync.stage1_q*/D}]
 # The status word is held while the synchronized request is high, so only its delay is bounded, to one core period.
-set_max_delay 1176 -ignore_clock_latency -from [get_pins {u_ring_bridge.status_waves_q*/CLK u_ring_bridge.status_open_wave_q*/CLK u_ring_bridge.status_staging_empty_q*/CLK}] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_ring_bridge.status_waves_q*/CLK u_ring_bridge.status_open_wave_q*/CLK u_ring_bridge.status_staging_empty_q*/CLK}] -to [get_clocks ring_clk]
 # The status word is held while the ring captures it, so a hold check means nothing.
 set_false_path -hold -from [get_pins {u_ring_bridge.status_waves_q*/CLK u_ring_bridge.status_open_wave_q*/CLK u_ring_bridge.status_staging_empty_q*/CLK}] -to [get_clocks ring_clk]

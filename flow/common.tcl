@@ -2,6 +2,10 @@ source flow/settings.tcl
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
   source flow/settings_revb.tcl
 }
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1GHZ"} {
+  source flow/settings_revb.tcl
+  source flow/settings_1ghz.tcl
+}
 
 proc read_libraries {{corners {ss ff}}} {
   global kit_dir vt_flavors
@@ -236,6 +240,26 @@ proc report_cell_counts {} {
   puts "placed cells without taps: $cells"
   dict for {flavor count} $vt_counts {
     puts [format "vt %s: %d cells, %.1f%%" $flavor $count [expr {100.0 * $count / max(1, $cells)}]]
+  }
+  report_hold_cells
+}
+
+# cells that hold repair added, which it names hold*
+proc report_hold_cells {} {
+  set count 0
+  set area 0.0
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      incr count
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      dict incr masters [$master getName]
+    }
+  }
+  puts [format "hold cells: %d, %.1f um2" $count $area]
+  dict for {name number} $masters {
+    puts "hold cells of $name: $number"
   }
 }
 

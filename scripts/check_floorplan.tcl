@@ -9,6 +9,8 @@ set core [$block getCoreArea]
 # revision B keeps the west pins of revision A, whose height sets their band
 set west_height [expr {[info exists ::env(WEST_HEIGHT)] ? $::env(WEST_HEIGHT) : [ord::dbu_to_microns [$die dy]]}]
 set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 49}]
+# the 1 GHz grade takes revision B's outline as it stands, so only its upper bound applies
+set utilization_ceiling_only [expr {[info exists ::env(UTILIZATION_CEILING_ONLY)] && $::env(UTILIZATION_CEILING_ONLY)}]
 set chain_table [expr {[info exists ::env(CHAIN_TABLE)] ? $::env(CHAIN_TABLE) : "$::env(BUILD)/scan_chains.tsv"}]
 
 set failures 0
@@ -41,11 +43,19 @@ check utilization {
   set figure [expr {100 * $used / (double([$core dx]) * [$core dy])}]
   set routed [$block designIsRouted 0]
   set high [expr {$utilization_target + 0.5}]
-  set low [expr {$routed ? $utilization_target - 0.5 : 0}]
+  set bounded [expr {$routed && !$utilization_ceiling_only}]
+  set low [expr {$bounded ? $utilization_target - 0.5 : 0}]
   if {$figure > $high || $figure < $low} {
     error [format "%.2f%% of the core, outside %.1f%% to %.1f%%" $figure $low $high]
   }
-  format "%.2f%% of the core, at most %.1f%%%s" $figure $high [expr {$routed ? [format ", at least %.1f%%" $low] : " (placed, no lower bound before routing)"}]
+  if {$bounded} {
+    set floor_note [format ", at least %.1f%%" $low]
+  } elseif {$routed} {
+    set floor_note " (outline fixed, no lower bound)"
+  } else {
+    set floor_note " (placed, no lower bound before routing)"
+  }
+  format "%.2f%% of the core, at most %.1f%%%s" $figure $high $floor_note
 }
 
 # macro keep-outs
