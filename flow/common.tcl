@@ -82,6 +82,10 @@ proc read_shift_constraints {} {
   set_mode func
 }
 
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin -max_utilization $::max_utilization
+}
+
 proc check_constrained {} {
   utl::teeStringBegin
   set clean [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]
@@ -244,7 +248,8 @@ proc report_cell_counts {} {
   report_hold_cells
 }
 
-# cells that hold repair added, which it names hold*
+# cells that hold repair added, which it names hold*, and the delay cells
+# before register and macro inputs, named hold_delay*
 proc report_hold_cells {} {
   set count 0
   set area 0.0

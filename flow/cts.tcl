@@ -151,9 +151,14 @@ report_worst_slack -max -digits 1
 report_clock_skew -setup -corner ss -digits 1
 report_clock_skew -hold -corner ff -digits 1
 
+# delay cells on short paths where the settings name them
+if {[llength $hold_delay_cells] > 0} {
+  source flow/hold_delay.tcl
+}
+
 # setup at ss, then hold at ff with ss loaded
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $tree_hold_margin -max_utilization $max_utilization
+repair_hold $tree_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

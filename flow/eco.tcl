@@ -57,7 +57,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
   global_route -start_incremental
   repair_design -max_utilization $max_utilization
   repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  repair_hold $eco_hold_margin
   detailed_placement
   check_placement -verbose
 

@@ -19,7 +19,7 @@ puts [format "hold at ff: worst %.1f ps" [worst_slack -min -corner ff]]
 estimate_parasitics -global_routing
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $tree_hold_margin -max_utilization $max_utilization
+repair_hold $tree_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/6_grt_congestion.rpt

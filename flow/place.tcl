@@ -27,7 +27,9 @@ estimate_parasitics -placement
 
 # setup at ss, then hold at ff
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {$place_hold_repair} {
+  repair_hold $hold_margin
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -69,8 +69,49 @@ proc serpentine {flops} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Where the settings ask for it, the flip-flops behind each clock gate form
+# one run of the serpentine, and the runs follow the serpentine of their
+# centres. A scan link between two gated branches of the tree sees their skew
+# and the derates below their common point, and needs hold cells for it.
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band [expr {max(1, [$core dy] / 8)}]
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre net x y
+    set row [expr {($y - [$core yMin]) / $band}]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $net]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[serpentine [dict get $groups [lindex $item 2]]]
+  }
+  return $order
+}
+
 # chains 0 to 14 cut the clk serpentine into equal runs, chain 15 takes ring_clk
-set core_order [serpentine [dict get $domains clk]]
+if {$scan_order_by_gate} {
+  set core_order [gate_order [dict get $domains clk]]
+} else {
+  set core_order [serpentine [dict get $domains clk]]
+}
 set core_count [llength $core_order]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {

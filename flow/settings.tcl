@@ -6,6 +6,15 @@ set site_width 0.054
 set row_height 0.27
 set macro_master fakeregfile_128x64
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# delay cells for register and macro inputs that miss hold after the tree,
+# each with its delay in ps at FF, smallest first, none by default; at most
+# a chain of three on an input whose setup slack exceeds the setup margin by
+# three times the delay added, which covers a delay cell's SS delay and the
+# slower edge it gives the next cell
+set hold_delay_cells {}
+set hold_delay_chain 3
+set hold_delay_setup_factor 3
+set hold_delay_reserve 3
 
 # floorplan
 # A first outline of 3,380 sites by 170 row pairs held the placed design at
@@ -85,9 +94,14 @@ set place_pad 1
 set incremental_placement_share 0.05
 set setup_margin 0
 set hold_margin 5
+set place_hold_repair 1
 set max_utilization 70
 # revision B keeps the netlist's logic
 set keep_logic 0
+
+# scan chains
+# chains in one serpentine of all clk flip-flops, or by clock gate
+set scan_order_by_gate 0
 
 # scan enable tree, lengths in um
 # Leaves of 24 enable pins within 30 um, branches of 8, each level twice as
@@ -118,6 +132,8 @@ set macro_clock_buffer_offset 0.5
 # the placement's margin of 5 ps padded them with 4,600 buffers (2% of the
 # core), so the later stages keep 2 ps and the routed ECO repairs the rest.
 set tree_hold_margin 2
+# setup slack that hold repair leaves on a path it pads
+set hold_setup_margin 0
 
 # routing and fill
 set bottom_routing_layer M2

@@ -3,3 +3,24 @@
 # synthesized, swapped and stitched at the 1.0 ns period, so its repairs may
 # rebuild logic.
 set keep_logic 0
+
+# scan chains
+# Chains run through the flip-flops of one clock gate before the next, so
+# that few scan links join two gated branches of the tree.
+set scan_order_by_gate 1
+
+# hold repair
+# Hold is repaired only once the tree is built, against propagated clocks,
+# and keeps 50 ps of setup slack on any path that it pads, so that no hold
+# cell lands on a path that setup needs. A register or macro input that
+# misses hold takes the kit's delay cells first where its setup slack allows,
+# each of which gives up to three buffers' delay. The delays are the FF rise
+# delays at 0.72 fF with the 5% early derate, rounded down.
+set place_hold_repair 0
+set hold_setup_margin 50
+set hold_delay_cells {
+  {HB1xp67_ASAP7_75t_R 14}
+  {HB2xp67_ASAP7_75t_R 20}
+  {HB3xp67_ASAP7_75t_R 27}
+  {HB4xp67_ASAP7_75t_R 35}
+}
