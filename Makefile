@@ -359,7 +359,8 @@ endif
 
 # The 1 GHz grade from its own synthesis to its GDS and views, then its
 # sign-off, the project's own checks and its hand-off folder.
-GRADE_MAKE = $(MAKE) GRADE=1GHZ
+# BUILD is exported, so a nested make names the grade's folder itself.
+GRADE_MAKE = $(MAKE) GRADE=1GHZ BUILD=build/wdu_1ghz
 signoff-1ghz:
 	$(GRADE_MAKE) clean
 	rm -rf build/wdu_1ghz/synth
