@@ -8,12 +8,10 @@ set macro_master fakeregfile_128x64
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # delay cells for register and macro inputs that miss hold after the tree,
 # each with its delay in ps at FF, smallest first, none by default; at most
-# a chain of three on an input whose setup slack exceeds the setup margin by
-# three times the delay added, which covers a delay cell's SS delay and the
-# slower edge it gives the next cell
+# a chain of three on an input, kept only where the input's setup slack
+# stays above the hold repair's setup margin
 set hold_delay_cells {}
 set hold_delay_chain 3
-set hold_delay_setup_factor 3
 set hold_delay_reserve 3
 
 # floorplan

@@ -15,7 +15,8 @@ set scan_order_by_gate 1
 # cell lands on a path that setup needs. A register or macro input that
 # misses hold takes the kit's delay cells first where its setup slack allows,
 # each of which gives up to three buffers' delay. The delays are the FF rise
-# delays at 0.72 fF with the 5% early derate, rounded down.
+# delays at 0.72 fF with the 5% early derate, rounded down, and serve only to
+# choose a cell; the setup slack is timed with the cells in place.
 set place_hold_repair 0
 set hold_setup_margin 50
 set hold_delay_cells {

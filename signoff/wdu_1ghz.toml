@@ -28,7 +28,7 @@ model = ["model/fakeregfile_128x64.sv"]
 lib = { slow = "build/wdu_1ghz/views/fakeregfile_128x64.lib", typical = "build/wdu_1ghz/views/fakeregfile_128x64.lib", fast = "build/wdu_1ghz/views/fakeregfile_128x64.lib" }
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 mode = "func"
 
 [[inserted]]
