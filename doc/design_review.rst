@@ -4,7 +4,10 @@ WDU design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time by reading the plan against the
 requirements. After both revisions had passed sign-off, the constraints, the
-flow scripts and the run records were read once more. Each finding is listed with the case that fails, its
+flow scripts and the run records were read once more. The 1 GHz grade's
+section of the specification, its constraints, its flow settings and its
+first run records were reviewed by a reader who had no part in them, by
+working its budgets and rules through at 1.0 ns. Each finding is listed with the case that fails, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``+test=NAME``).
 
@@ -169,8 +172,9 @@ Second review
        word while the ring is capturing, and the ring keeps a mixture.
      - serious
      - The status word register is not reset. After a core reset the request
-       stays low for 40 core cycles, more than four ring periods, before the
-       core waits for the acknowledge low.
+       stays low for 40 core cycles, longer than the ring can act on an old
+       request (three ring periods and the crossing bound, about 31 ns),
+       before the core waits for the acknowledge low.
      - ``short_reset``
 
 Review after sign-off
@@ -199,3 +203,56 @@ Review after sign-off
        times both modes.
      - sign-off slack and electrical in the shift mode, both revisions;
        record ``runs/scan_enable.rst``
+
+Review of the 1 GHz grade
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - The delay-cell step admitted a register or macro input when its
+       setup slack exceeded the margin by three times the hold miss, not by
+       the delay that the chosen cells add at SS. A macro input that missed
+       hold by a few ps took an ``HB1xp67`` credited at 14 ps, which drives
+       the macro pin and its wire (about 8 to 11 fF) at SS for 128.6 ps, nine
+       times its credit. That path kept 143 ps, but a one-cell chain with a
+       1 ps miss could keep only about 18 ps against the 50 ps margin.
+     - serious
+     - The step now times the input's setup slack with the cells in place
+       and takes them out again where it falls under the margin.
+     - routed grade, path classes; record ``runs/grade_closure.rst``; the
+       grade's sign-off slack
+   * - R4-2
+     - The delay cells were placed at the instance's origin, the lower-left
+       corner. For a macro that is up to 37 um from the input pin, in the
+       next pair's channel, so each cell drove several fF of wire.
+     - minor
+     - Each cell is placed at its input pin.
+     - routed grade; the grade's sign-off electrical
+   * - R4-3
+     - After a core reset the status request stays low for 40 core cycles,
+       which the specification called more than four ring periods. At
+       1.0 ns that is exactly four ring periods. The function holds, since
+       the ring acts on an old request for at most about 31 ns, but the
+       stated reason was wrong.
+     - minor
+     - The specification gives the 31 ns that the hold-off must cover and
+       the 40 and 47 ns that it lasts at the two periods.
+     - ``short_reset`` at 1.0 ns in the grade's bench
+   * - R4-4
+     - Documents still gave 850 MHz figures for the grade: the floorplan's
+       300 ps of port slack (60 to 110 ps in the grade), the interface's
+       1.176 ns core clock, the integration notes' two revisions and one
+       clock period, and a 300 ps condition for delay cells that the flow no
+       longer uses.
+     - minor
+     - The specification, the interface and the integration notes state the
+       grade's own figures.
+     - documents

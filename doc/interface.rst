@@ -24,7 +24,7 @@ reset drops it.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.176 ns
+     - core clock, 1.176 ns (1.0 ns in the 1 GHz grade)
    * - ``rst_n``
      - in
      - 1

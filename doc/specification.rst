@@ -6,7 +6,9 @@ accepts two 2x2 quads a cycle from the rasterizer, stages them in ten SRAM
 macros, packs them into wave32 or wave64 launches and sends each wave to the
 shader array as a 96-bit descriptor followed by lane-data beats of two quads.
 It is one flat hardened block in ASAP7, timed at 850 MHz at the SS corner
-(0.63 V, 100 C). Eight copies sit in the chip, one a shader engine.
+(0.63 V, 100 C). Eight copies sit in the chip, one a shader engine. A faster
+speed grade of the same RTL, closed at 1.0 GHz in revision B's outline, is
+specified in its own section at the end.
 
 The ports, the header and descriptor formats, the ring registers and the
 outcome of every collision are in the interface document (*WDU interface*).
@@ -356,15 +358,17 @@ the request, the receiver drops the acknowledge, and the sender starts again
 only after it has seen the acknowledge low. The ring's threshold send
 register has no reset and is loaded only when a transfer starts, so a ring
 reset cannot change a word that the core is capturing. Every crossing path
-is bounded to one core period (1.176 ns) by ``set_max_delay`` and has no
-hold check.
+is bounded to one core period (1.176 ns, 1.0 ns in the 1 GHz grade) by
+``set_max_delay`` and has no hold check.
 
 A core reset can be shorter than one ring period, and it can fall while the
 ring is still acting on an old status request. The core therefore keeps the
 status word register through its reset, holds the status request low for at
-least 40 core cycles (more than four ring periods) after the reset ends, and
-then raises a new request only after it has seen the acknowledge low through
-a synchronizer that the core reset does not clear. The ring then captures
+least 40 core cycles after the reset ends, and then raises a new request only
+after it has seen the acknowledge low through a synchronizer that the core
+reset does not clear. The ring can act on an old request for up to three
+ring periods and the crossing bound after it falls, about 31 ns, and 40
+cycles are 47 ns at 1.176 ns and 40 ns in the 1 GHz grade. The ring then captures
 either the old word, unchanged, or the new one, never a mixture.
 
 Floorplan
@@ -406,8 +410,9 @@ and the lane and descriptor registers under theirs in the north-east, with the
 allocator and closed-wave table between the north band and the macro row.
 The first placements did not need regions to keep that order. The placer
 spreads the logic over the whole band above the macro row and into the
-channels, the port paths keep more than 300 ps of slack at SS, and the global
-route has no overflow, so the placement is left free.
+channels, the port paths keep more than 300 ps of slack at SS (60 to 110 ps
+in the 1 GHz grade), and the global route has no overflow, so the placement
+is left free.
 
 Port budgets
 ------------
@@ -533,3 +538,66 @@ place, which a script compares. The macro row moves north with the new south
 edge, on the first M4 track above the core edge, in the same facing pairs.
 The west pins, which lie in the northern 40% of revision A's height, stay in
 the northern half of revision B.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same RTL, closed at a 1.0 ns core period in revision
+B's outline with revision B's pins, so that it can take revision B's place in
+the top. It has its own synthesis, scan swap and stitch at that period, and
+its own placement and routing. Everything not listed here is as for
+revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1 GHz grade
+   * - ``clk`` in ``func``
+     - 1.0 ns at SS (0.63 V, 100 C), uncertainty 35 ps setup and 8 ps hold
+   * - ``ring_clk``, and both clocks in ``shift``
+     - 10 ns, as for revision A
+   * - corners
+     - SS, TT and FF, with 5% on-chip variation; hold is met at FF in both
+       modes
+   * - crossings
+     - each bounded to one core period, 1.0 ns
+   * - outline and pins
+     - revision B's die (193.32 x 89.10 um, 17,224.8 um\ :sup:`2`) and
+       every north and west pin of revision A in layer, shape and place
+   * - utilization
+     - revision B's 55% at most (55.5% with the floorplan check's half
+       point); the outline does not grow
+   * - supply feed points
+     - revision B's, without the top's ``VDD`` M8 strap at 6 um
+   * - static drop
+     - 1.5% a rail, each SRAM at 1.5 mW
+   * - routing layers
+     - signals on M1 to M7 (the flow uses M2 to M7), M8 and M9 left to the
+       top
+   * - Vt mix
+     - SLVT at most 32% of cells, LVT unrestricted
+   * - scan
+     - 16 chains of at most 1,100 flip-flops
+   * - throughput and latency
+     - 2.0 quads a cycle in and out, close latency at most 14 cycles
+   * - layout checks
+     - DRC and LVS clean
+
+The port budgets are the wire delays of the spine, which do not scale with
+the core period, so they stay as in the table of port budgets. At 1.0 ns
+they leave about 275 ps inside the block for the intake, 455 ps for the
+feedback and 405 ps for the descriptor and lane ports, by the same count as
+there. The pipeline, the latency in cycles and the bench's figures are those
+of the 850 MHz block, since the RTL is the same.
+
+The grade's hold repair works on propagated clocks only, after the tree, and
+leaves 50 ps of setup slack on any path that it pads. Before it runs, each
+register or macro input that misses hold gets up to three of the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``) at its pin, and keeps them only where its
+setup slack, timed with them in place, stays above those 50 ps. Hold repair
+then adds buffers where hold is still missed. The grade's chains run through the flip-flops behind one clock gate
+before the next, so that few scan links join two gated branches of the
+clock tree. Revisions A and B keep their chains, which revision B's frozen
+netlist fixes.
+

@@ -30,7 +30,8 @@ Placement
 The placed design holds 32,048 cells without taps, 51% of the core as the
 router counts it. With ideal clocks, setup at SS is met by 115.1 ps and hold
 at FF by 4.8 ps after 471 hold buffers. The global route over the placement
-ends with 6 overflowing edges on M6 (0.0% of the die above capacity).
+has no overflow: 6 gcell edges on M6 exceed the capacity as the routing
+adjustment reduces it, and every one of them has free tracks.
 
 Worst setup path of each class at SS in ``func``, from
 ``scripts/path_classes.tcl`` on the placed database (placement parasitics,
@@ -126,9 +127,10 @@ period with the tree built and the wires extracted:
 The final database holds 37,801 cells without taps (SLVT 0.1%), 54.36% of the
 core, with no router violation, and the routed ECO had nothing to repair. Of
 its 6,065 hold cells (4,633 ``BUFx2``, 1,432 ``BUFx4``, 5.6% of the cell
-area), 4,307 start a chain of one to seven, and those chains end on 2,780
-scan inputs, 756 data inputs and about 770 gate inputs in front of data
-inputs. Release 1.0 had 6,049 in revision A and 5,894 in revision B.
+area), 3,041 pad scan inputs, 973 gate inputs in front of data inputs, 940
+intake data inputs behind their port buffers, 898 macro inputs and 179 other
+data inputs, counted by where each chain of hold cells ends in the final
+netlist. Release 1.0 had 6,049 in revision A and 5,894 in revision B.
 The worst routed path of each class, from the same script on the final
 database and its extracted parasitics:
 

@@ -169,6 +169,116 @@ runs that decided something follow the table.
      - 0
      - 8,700
      - release_1_0
+   * - 1 GHz grade, first look: synthesis
+     - 1be5aff
+     - synthesis
+     - -7.7 (ideal)
+     - 
+     - 
+     - 
+     - 
+     - 7,095
+     - grade_first_look
+   * - 1 GHz grade, first look: placement
+     - 1be5aff
+     - placement
+     - +115.1
+     - 0
+     - +4.8
+     - 0
+     - 
+     - 8,218
+     - grade_first_look
+   * - 1 GHz grade, first look: routed
+     - 1be5aff
+     - final
+     - +56.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,710
+     - grade_first_look
+   * - 1 GHz grade, step 1: hold after the tree
+     - after 1be5aff
+     - final
+     - +75.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,848
+     - grade_closure
+   * - 1 GHz grade, step 2: delay cells in hold repair
+     - after 1be5aff
+     - final
+     - +45.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 8,651
+     - grade_closure
+   * - 1 GHz grade, step 3: chains by clock gate
+     - after 1be5aff
+     - final
+     - +82.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,550
+     - grade_closure
+   * - 1 GHz grade, step 4: step 3 and step 2
+     - after 1be5aff
+     - final
+     - +58.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,382
+     - grade_closure
+   * - 1 GHz grade, step 5: delay cells at a 300 ps margin
+     - after 1be5aff
+     - final
+     - +74.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,451
+     - grade_closure
+   * - 1 GHz grade, step 6: delay cells by script
+     - 4596244
+     - final
+     - +59.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,398
+     - grade_closure
+   * - 1 GHz grade, step 7: delay cells at their pins
+     - 6c176fe
+     - final
+     - +62.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,448
+     - grade_closure
+   * - 1 GHz grade, step 8: delay cells aimed 10 ps past the margin
+     - after 6c176fe
+     - final
+     - +64.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 8,463
+     - grade_closure
 
 .. toctree::
 
@@ -184,3 +294,5 @@ runs that decided something follow the table.
    revb_signoff
    scan_enable
    release_1_0
+   grade_first_look
+   grade_closure
