@@ -429,8 +429,8 @@ $(BUILD)/wdu_final.png: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=$@ WIRES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_final.log; exit 1)
 	@test -s $@
 
-# small pictures of the routed and the placed block (cells and macros, wires
-# left out), committed
+# small pictures of the routed and the placed block, of revision B and of the
+# 1 GHz grade (cells and macros, wires left out), committed
 doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=doc/wdu_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_layout.png -colors 16 doc/wdu_layout.png
@@ -438,7 +438,9 @@ doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	convert doc/wdu_place.png -colors 16 doc/wdu_place.png
 	QT_QPA_PLATFORM=offscreen DEF=build/wdu_revb/final.def IMAGE=doc/wdu_revb_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_revb_layout.png -colors 16 doc/wdu_revb_layout.png
-	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png
+	QT_QPA_PLATFORM=offscreen DEF=build/wdu_1ghz/final.def IMAGE=doc/wdu_1ghz_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
+	convert doc/wdu_1ghz_layout.png -colors 16 doc/wdu_1ghz_layout.png
+	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png
 
 clean:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* $(BUILD)/8_*

@@ -2,10 +2,14 @@ WDU integration notes
 =====================
 
 The WDU is delivered as a hardened block for the shader engine's top level,
-in two revisions. Revision A is the full block. Revision B is the same block
-after a 9.18 um strip along the south edge has been given to the parameter
-cache. Both are signed off to the same limits, and the top uses the one that
-its floorplan review settles on. The ports and their behaviour are in the
+in two revisions and a faster grade. Revision A is the full block. Revision
+B is the same block after a 9.18 um strip along the south edge has been
+given to the parameter cache. Both are signed off to the same limits at
+850 MHz, and the top uses the one that its floorplan review settles on. The
+1 GHz grade is the same RTL closed at 1.0 ns in revision B's outline with
+revision B's pins, so that it drops into revision B's place. It is signed
+off to its own limits, which differ from revision B's only in the core
+period, the longest crossing bound and the outline. The ports and their behaviour are in the
 *WDU interface*, and the sizes and budgets are derived in the *WDU
 specification*.
 
@@ -17,7 +21,7 @@ Outline and coordinate frame
 
    * - figure
      - revision A
-     - revision B
+     - revision B and the 1 GHz grade
    * - die, in revision A's frame
      - (0, 0) to (193.32, 98.28) um
      - (0, 9.18) to (193.32, 98.28) um
@@ -31,8 +35,9 @@ Outline and coordinate frame
      - the die's lower-left corner
      - the die's lower-left corner, which is (0, 9.18) in revision A's frame
 
-The routed database and DEF of both revisions are in revision A's frame, so
-revision B's DEF has its die area from y = 9.18 um. The abstract and the GDS
+The routed database and DEF of every configuration are in revision A's
+frame, so revision B's and the grade's DEFs have their die area from
+y = 9.18 um. The abstract and the GDS
 of each revision have their origin at that revision's lower-left corner. A
 top that replaces revision A by revision B places revision B 9.18 um higher,
 and every north and west pin then lies exactly where revision A's did.
@@ -50,8 +55,8 @@ south and east edges have no pins.
 The pin file ``wdu_pins.tcl`` gives every pin's layer, centre and size in
 revision A's frame. It is written by ``scripts/pins.tcl`` from the spine order
 (``make pins``) and serves both revisions. Revision B's north and west pins
-are revision A's, in layer, shape and place, which ``scripts/compare_pins.py``
-checks on the two routed DEFs. The hand-off target also checks, for each
+are revision A's, in layer, shape and place, and so are the 1 GHz grade's,
+which ``scripts/compare_pins.py`` checks on the routed DEFs. The hand-off target also checks, for each
 revision, that the abstract's pins and the DEF's pins agree with the pin file.
 
 Routing layers
@@ -77,8 +82,8 @@ M7 straps. The block's analysis assumes that the top runs horizontal M8
 straps of each net every 24 um, ``VDD`` at 6, 30, 54 and 78 um and ``VSS`` at
 18, 42, 66 and 90 um in revision A's frame, and feeds the block where they
 cross its M7 straps. In revision B the ``VDD`` strap at 6 um falls in the
-strip, so revision B is fed from the other three ``VDD`` straps, and its
-analysis assumes exactly that. A sparser M8 grid raises the block's share.
+strip, so revision B and the 1 GHz grade are fed from the other three
+``VDD`` straps, and their analysis assumes exactly that. A sparser M8 grid raises the block's share.
 
 Each SRAM macro counts at 1.5 mW. Power and drop figures are estimates,
 because the macros have only a typical timing view and their power view was
@@ -88,10 +93,11 @@ run records.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.176 ns and ``ring_clk`` at 10 ns, unrelated to each other.
-Both are propagated inside the block. The insertion delays below are the
-mean arrival at the block's registers from the clock pin, measured by
-``make skew`` on the final layouts of the release run.
+``clk`` runs at 1.176 ns (1.0 ns in the 1 GHz grade) and ``ring_clk`` at
+10 ns, unrelated to each other. Both are propagated inside the block. The
+insertion delays below are the mean arrival at the block's registers from
+the clock pin, measured by ``make skew`` on the final layouts of the release
+1.0 run for the revisions and of the grade's sign-off run at e4b0972.
 
 .. list-table::
    :header-rows: 1
@@ -101,31 +107,41 @@ mean arrival at the block's registers from the clock pin, measured by
      - revision A skew
      - revision B insertion
      - revision B skew
+     - 1 GHz grade insertion
+     - 1 GHz grade skew
    * - ``clk``, SS
      - 258.0 ps
      - 23.8 ps
      - 235.5 ps
      - 23.7 ps
+     - 234.4 ps
+     - 26.2 ps
    * - ``clk``, FF
      - 148.8 ps
      - 15.8 ps
      - 136.8 ps
      - 15.0 ps
+     - 137.2 ps
+     - 18.0 ps
    * - ``ring_clk``, SS
      - 128.6 ps
      - 10.7 ps
      - 97.5 ps
      - 3.9 ps
+     - 99.9 ps
+     - 5.1 ps
    * - ``ring_clk``, FF
      - 72.6 ps
      - 5.6 ps
      - 53.7 ps
      - 5.1 ps
+     - 54.6 ps
+     - 3.6 ps
 
 Port budgets count from the mean clock arrival at the block's registers, so
-the top balances its tree to that arrival. The two revisions' insertion
-delays differ, so the top's tree is balanced again when it changes
-revision.
+the top balances its tree to that arrival. The insertion delays of the
+configurations differ, so the top's tree is balanced again when it changes
+from one to another.
 
 ``rst_n`` and ``ring_rst_n`` are synchronized inside the block, so the top
 may drive them from any clock or none. ``rst_n`` must stay low for at least
@@ -139,7 +155,10 @@ The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 holds the 113 flip-flops of the ring domain and is clocked by ``ring_clk``.
 The scan flip-flop has only an inverted output, so a chain of odd length
 returns the complement of what was shifted in. Chains 0 and 7 have even
-length, every other chain odd. Revision B has revision A's chains.
+length, every other chain odd. Revision B has revision A's chains. The 1 GHz
+grade has chains of its own, of the same lengths and parities, stitched
+through the flip-flops of one clock gate before the next, so its test
+patterns are not revision B's.
 
 In the shift mode both clocks run at 10 ns. ``scan_en`` is timed as an input
 against both clocks, with 4 ns of outside delay at most and 0 at least, and
@@ -151,7 +170,9 @@ Budgets at the ports
 
 The block meets the outside delays of the specification's limits, counted
 from the mean clock arrival at its registers. The top must not use more of
-the period than they leave.
+the period than they leave. The 1 GHz grade has the same outside delays,
+because they are the spine's wire delays, so it leaves 176 ps less inside
+the block.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +197,8 @@ Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a
 Timing models
 -------------
 
-Each corner's Liberty model is written by the router from the routed block
+Each configuration's models come from its own routed block. Each corner's
+Liberty model is written by the router from the routed block
 with that corner's libraries alone, in a session of its own, so that the
 fast model does not take the slow corner's delays. The models are written
 from the functional constraints without their driving cells, which the model
@@ -190,9 +212,10 @@ parasitic files are alike, because the kit has one set of extraction rules.
 Hand-off folder
 ---------------
 
-``make handoff`` (``REVISION=B`` for revision B) writes
-``build/wdu/handoff/`` or ``build/wdu_revb/handoff/`` afresh from the final
-layout. ``make signoff`` writes both after their sign-off runs.
+``make handoff`` (``REVISION=B`` for revision B, ``GRADE=1GHZ`` for the
+grade) writes ``build/wdu/handoff/``, ``build/wdu_revb/handoff/`` or
+``build/wdu_1ghz/handoff/`` afresh from the final layout. ``make signoff``
+writes all three after their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +247,52 @@ layout. ``make signoff`` writes both after their sign-off runs.
    * - ``MANIFEST.txt``
      - every other file with its size and SHA-256, and the revision, the
        commit and the sign-off verdict that the folder comes from
+
+1 GHz grade
+-----------
+
+The grade differs from revision B in what follows. Everything else, the
+outline, the frame, the pins, the layers, the feed points and the outside
+delays, is revision B's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision B
+     - 1 GHz grade
+   * - ``clk`` in ``func``
+     - 1.176 ns
+     - 1.0 ns, crossings bounded to 1.0 ns
+   * - netlist
+     - revision A's stitched netlist, frozen
+     - its own, synthesized at 1.0 ns, with its own chains
+   * - setup slack at SS, ``func``
+     - +177.6 ps
+     - +58.8 ps
+   * - hold slack at FF
+     - +5.6 ps
+     - +8.9 ps
+   * - hold cells
+     - 5,894 buffers
+     - 2,984, of them 1,115 of the kit's ``HB1xp67`` to ``HB4xp67`` delay
+       cells
+   * - utilization
+     - 54.72%
+     - 52.73%
+   * - power, workload at the full rate
+     - 32.0 mW (estimate)
+     - 33.7 mW (estimate)
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.60% worst rail (estimate)
+     - 0.87% and 0.67% (estimate)
+
+The grade's figures come from its sign-off run at e4b0972 (record *1 GHz
+grade sign-off*). Power and drop rest on the macros' typical-only view and
+on 1.5 mW a macro, so they are estimates, and the top's share of the drop is
+the same 1.5% as for revision B. The delay cells are ordinary cells of the
+kit, barred by the kit's own flow with its other ``xp`` cells, and the
+sign-off's DRC, LVS and electrical checks passed with them. The grade's
+timing models are written as for the revisions, at 1.0 ns, and cover the
+functional mode only.
+

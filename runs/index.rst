@@ -279,6 +279,26 @@ runs that decided something follow the table.
      - 0
      - 8,463
      - grade_closure
+   * - 1 GHz grade, first sign-off
+     - bef1c57
+     - sign-off (power, ir, record failed on the configuration)
+     - +58.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,330
+     - grade_signoff
+   * - 1 GHz grade, sign-off
+     - e4b0972
+     - sign-off
+     - +58.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,381
+     - grade_signoff
 
 .. toctree::
 
@@ -296,3 +316,4 @@ runs that decided something follow the table.
    release_1_0
    grade_first_look
    grade_closure
+   grade_signoff

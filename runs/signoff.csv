@@ -16,6 +16,23 @@ wdu,setup_slack_ns,0.152612
 wdu,synth_cells,27156
 wdu,timed_endpoints,46918
 wdu,wire_length_um,351858
+wdu_1ghz,bench_close_latency_cycles,13
+wdu_1ghz,bench_cycles,7139
+wdu_1ghz,bench_lane_quads_per_cycle,2
+wdu_1ghz,bench_quads_per_cycle,2
+wdu_1ghz,cell_area_um2,5571.97
+wdu_1ghz,core_area_um2,16023.4
+wdu_1ghz,die_area_um2,17224.8
+wdu_1ghz,excepted_endpoints,268
+wdu_1ghz,exceptions,41
+wdu_1ghz,hold_slack_ns,0.008882
+wdu_1ghz,max_delays_ns,1
+wdu_1ghz,period_ns,1
+wdu_1ghz,power_mw,33.7299
+wdu_1ghz,setup_slack_ns,0.058844
+wdu_1ghz,synth_cells,27078
+wdu_1ghz,timed_endpoints,46918
+wdu_1ghz,wire_length_um,340263
 wdu_revb,bench_close_latency_cycles,13
 wdu_revb,bench_cycles,7105
 wdu_revb,bench_lane_quads_per_cycle,2

@@ -6,12 +6,15 @@ It takes two 2x2 quads a cycle from the rasterizer, stages them in ten
 wave to the shader array as a 96-bit descriptor and lane-data beats of two
 quads. It is one flat hardened block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C),
 delivered in two revisions: revision A, and revision B, which gives up a
-9.18 um strip along the south edge. The specification, interface, design
-review and integration notes are in `doc/`.
+9.18 um strip along the south edge. A 1 GHz grade of the same RTL and
+testbench is closed at 1.0 ns in revision B's outline with revision B's pins,
+so that it can take revision B's place in the top. The specification,
+interface, design review and integration notes are in `doc/`.
 
 ![routed block, cells and macros](doc/wdu_layout.png)
 
-Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png).
+Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
+[doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png).
 
 ## Release 1.0
 
@@ -19,41 +22,46 @@ Release 1.0 is commit c23b246. Its release run, from a fresh clone with an
 empty build, passed `make ci` (9 passed) and then `make signoff
 SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS for both revisions, passed
 every project check and wrote both hand-off folders (record
-`runs/release_1_0.rst`). The figures below come from that run and are in
-`runs/signoff.csv`.
+`runs/release_1_0.rst`). The figures of revisions A and B below come from
+that run and are in `runs/signoff.csv`.
 
-Closed: both revisions are signed off, with the scan enable timed in the
-shift mode (record `runs/scan_enable.rst`), and `make handoff` builds each
-revision's hand-off folder from committed files. Open: nothing fails and
-`signoff/pending` is empty. The known weaknesses below stand, and figures
-that rest on the SRAM macros' typical-only view are estimates.
+Closed since release 1.0: the 1 GHz grade is signed off (`signoff/wdu_1ghz.toml`,
+record `runs/grade_signoff.rst`), after a first look and eight closure runs
+(records `runs/grade_first_look.rst` and `runs/grade_closure.rst`). Open:
+nothing fails and `signoff/pending` is empty. The known weaknesses below
+stand, and figures that rest on the SRAM macros' typical-only view are
+estimates.
 
 ## Targets and results
 
-Figures from the release run at commit c23b246. The sign-off at 6cd683d
-(record `runs/scan_enable.rst`) gave the same figures.
+Figures of revisions A and B from the release 1.0 run at commit c23b246;
+their flows, run again after the grade's changes to the shared flow, gave
+the same final DEFs and netlists. Figures of the 1 GHz grade from its sign-off at commit e4b0972
+(record `runs/grade_signoff.rst`). The grade's limits are revision B's but
+for the core period, the longest crossing bound and the outline.
 
-| target | limit | revision A | revision B | from |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns) | setup slack +152.6 ps (func), +948.9 ps (shift) | +177.6 ps, +930.8 ps | sign-off slack |
-| hold at FF | met | +7.3 ps | +5.6 ps | sign-off slack |
-| ring clock, scan shift | 100 MHz | met in both modes | met | sign-off slack |
-| scan enable, shift mode | slew, load and hold limits, 4 ns budget | worst slew 152.0 ps of 320 | 164.6 ps of 320 | sign-off slack and electrical, `make enable-report` |
-| sustained rate in and out | 2.0 quads a cycle | 2.0 and 2.0 | same RTL | bench `workload` |
-| closing quad to lane port, no contention | 14 cycles | 13 | same RTL | bench `latency` |
-| synthesized cells | at most 54,000 | 27,156 | revision A's netlist | sign-off size |
-| die area | at most 19,000 um2 | 18,999.5 um2 (193.32 x 98.28 um) | 17,224.8 um2 (193.32 x 89.10 um) | sign-off placement |
-| SLVT share | at most 32% of cells | 0.0% (14 cells) | 0.0% (12 cells) | `scripts/check_vt.tcl` |
-| utilization | 49%, 55% after the strip | 49.29% | 54.72% | `scripts/check_floorplan.tcl` |
-| static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.60% (estimate) | sign-off ir |
-| routing layers | signals M1 to M7 | M2 to M7, nothing on M8 or M9 | same | sign-off routing, floorplan check |
-| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation passes | revision A's chains, shift simulation passes | floorplan check, `make scan-sim` |
-| north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
-| DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.6% and 98.2% | same | sign-off coverage |
-| mutants | 85% and 70% | 90.0% and 100% | same | sign-off mutants |
-| power (not a target) | | 31.7 mW (estimate) | 32.0 mW (estimate) | sign-off power |
-| clk insertion and skew at SS (not a target) | | 258.0 ps, 23.8 ps | 235.5 ps, 23.7 ps | `make skew` |
+| target | limit | revision A | revision B | 1 GHz grade | from |
+|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1.0 GHz (1.000 ns) | setup slack +152.6 ps (func), +948.9 ps (shift) | +177.6 ps, +930.8 ps | +58.8 ps, +801.4 ps | sign-off slack |
+| hold at FF | met in both modes | +7.3 ps | +5.6 ps | +8.9 ps | sign-off slack |
+| ring clock, scan shift | 100 MHz | met in both modes | met | met | sign-off slack |
+| scan enable, shift mode | slew, load and hold limits, 4 ns budget | worst slew 152.0 ps of 320 | 164.6 ps of 320 | 169.3 ps of 320 | sign-off slack and electrical, `make enable-report` |
+| sustained rate in and out | 2.0 quads a cycle | 2.0 and 2.0 | same RTL | 2.0 and 2.0 at 1.0 ns | bench `workload` |
+| closing quad to lane port, no contention | 14 cycles | 13 | same RTL | 13 at 1.0 ns | bench `latency` |
+| synthesized cells | at most 54,000 | 27,156 | revision A's netlist | 27,078 | sign-off size |
+| die area | at most 19,000 um2; the grade 17,225 um2 | 18,999.5 um2 (193.32 x 98.28 um) | 17,224.8 um2 (193.32 x 89.10 um) | 17,224.8 um2, revision B's | sign-off placement |
+| SLVT share | at most 32% of cells | 0.0% (14 cells) | 0.0% (12 cells) | 0.0% (15 cells) | `scripts/check_vt.tcl` |
+| utilization | 49%, 55% after the strip | 49.29% | 54.72% | 52.73% | `scripts/check_floorplan.tcl` |
+| static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.60% (estimate) | 0.87% (estimate) | sign-off ir |
+| routing layers | signals M1 to M7 | M2 to M7, nothing on M8 or M9 | same | same | sign-off routing, floorplan check |
+| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation passes | revision A's chains, shift simulation passes | its own 16 chains of 113 to 577, shift simulation passes | floorplan check, `make scan-sim` |
+| north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
+| DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
+| coverage | 90% of lines and branches | 99.6% and 98.2% | same | same at 1.0 ns | sign-off coverage |
+| mutants | 85% and 70% | 90.0% and 100% | same | 86.7% and 100%; 90.0% with the thresholds test also run at 1.176 ns | sign-off mutants |
+| power (not a target) | | 31.7 mW (estimate) | 32.0 mW (estimate) | 33.7 mW (estimate) | sign-off power |
+| clk insertion and skew at SS (not a target) | | 258.0 ps, 23.8 ps | 235.5 ps, 23.7 ps | 234.4 ps, 26.2 ps | `make skew` |
+| hold cells (not a target) | | 6,049 | 5,894 | 2,984, 1,115 of them delay cells | the flow's final report |
 
 ## State
 
@@ -69,6 +77,19 @@ hierarchy has nothing to judge. The records of earlier runs, from the first
 synthesis to the first sign-off of each revision, are listed in
 `runs/index.rst`.
 
+The 1 GHz grade is signed off. `make signoff-1ghz SIGNOFF_FLAGS=--record` at
+commit e4b0972 gave SIGNOFF PASS for `wdu_1ghz` (28 checks passed, 6 not
+applicable for the command's own reasons), and every project check of the
+grade passed: the floorplan and Vt checks, the comparison of its north and
+west pins with revision A's, skew and insertion, the scan shift simulation
+through its own chains, the four-state reset simulation of its final
+netlist, the scan enable report and the hand-off pin check. The grade kept
+the RTL, so revisions A and B stand as released. Its flow differs from
+theirs only in `flow/settings_1ghz.tcl`: hold is repaired after the tree
+alone with 50 ps of setup slack kept, the kit's delay cells go before
+register and macro inputs that miss hold where setup allows, and the chains
+run through one clock gate's flip-flops before the next.
+
 Known weaknesses, found by the mutant check, by the runs and by reasoning,
 and left alone:
 
@@ -79,8 +100,26 @@ and left alone:
   input reaches (slot 1 at position 15 in a double close, slot 1 in the old
   wave of a split beat).
 - About 6,000 hold buffers (6,049 in revision A and 5,894 in revision B at
-  c23b246), most on the short scan links between neighbouring flip-flops;
-  the kit's delay cells were not tried for hold repair.
+  c23b246), most on scan links between flip-flops behind different clock
+  gates. The grade's chain order and delay cells halve that
+  (`runs/grade_closure.rst`), but revision B's chains are frozen with its
+  netlist, so both revisions keep their flow.
+- The grade's worst setup path is an intake input that two delay cells pad
+  for hold (191.7 ps at SS), and its +58.8 ps is the thinnest margin of the
+  three configurations. The intake registers need that padding because their
+  inputs have a minimum delay of 0 against the mean clock arrival.
+- The grade's routed ECO adds about 630 hold buffers and routes about 1,500
+  nets again, because routing takes hold from inputs that passed on the
+  tree stage's estimate.
+- At 1.0 ns the bench's `thresholds` test misses a threshold sender that
+  starts a transfer while one is in flight (mutant 14 of the draw), which it
+  catches at 1.176 ns. The bench is locked, so the grade's configuration
+  also runs that test at 1.176 ns as an extra bench; a directed test that
+  does not rest on the period was not written.
+- The grade's delay cells (`HB1xp67` to `HB4xp67`) are cells that the kit's
+  own flow bars with its other `xp` cells. The sign-off's DRC, LVS and
+  electrical checks passed with them, and the DRC deck samples 36 of the
+  die's 180 windows.
 - Power, drop and the timing of paths through the SRAM macros are
   estimates: the macros have a typical timing view only, and each counts at
   the specification's 1.5 mW.
@@ -106,15 +145,17 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement and the scan stitch, the
+checks, the 1 GHz grade's lock, design and bench checks with the bench at
+1.0 ns, the flow through global placement and the scan stitch, the
 equivalence proof of the stitched netlist against the RTL, the early sign-off
 on that layout, the floorplan and Vt checks, the scan shift simulation, the
 four-state reset simulation and the hand-off pin check's own cases.
 
 `make signoff` rebuilds every stage from a clean build to GDS and the views,
 runs the whole sign-off, the project's own checks (`make own-checks`), the
-scan enable report and the hand-off folder, for revision A and then for
-revision B (`make signoff-revb`, or any stage with `REVISION=B`). `make
+scan enable report and the hand-off folder, for revision A, then for
+revision B (`make signoff-revb`, or any stage with `REVISION=B`), then for
+the 1 GHz grade (`make signoff-1ghz`, or any stage with `GRADE=1GHZ`). `make
 handoff` builds a revision's hand-off folder on its own; its contents are
 listed in the integration notes. `make bench-slots10` runs the bench at
 `WAVE_SLOTS` = 10, which the bench itself cannot set.
