@@ -27,10 +27,9 @@ rows of the closed-wave table, each behind its own clock gate::
 The chains were stitched along one serpentine of every ``clk`` flip-flop, so
 neighbours on a chain were often behind different clock gates: 3,472 of the
 8,750 links between two flip-flops joined two different clock nets of the
-stitched netlist. Below the
-gates the two clock paths part, and the skew and the 5% early and late
-derates on some 80 ps of separate clock path each put a link below the
-margin. The intake registers need padding for another reason: their inputs
+stitched netlist. Below the gates the two clock paths part, and the skew and
+the 5% early and late derates on 80 to 95 ps of separate clock path each put
+a link below the margin. The intake registers need padding for another reason: their inputs
 have a minimum delay of 0 against the mean clock arrival, and a register
 clocked after the mean, with the late derate on its clock, needs tens of ps
 of data delay at FF. Macro inputs need about 50 ps at every corner.
@@ -177,17 +176,17 @@ Step 7 mends both: each cell is placed at its input pin, and the input's
 setup slack is timed with the cells in place, which are taken out again if
 it falls under the 50 ps margin. The same 1,115 delay cells went in, 2
 inputs were left to hold repair, and the worst setup path rose to +62.9 ps.
-With short wires the delay cells give less delay than before, so the global
-route and the routed ECO added 679 and 630 buffers, and the block holds
-2,984 hold cells (1,115 delay cells, 1,869 buffers, 223.9 um2), half of the
-first look's count and area.
+At their pins the delay cells drive shorter wires and give less delay than
+in step 6, which is the likely reason that the global route and the routed
+ECO added 679 and 630 buffers, against 634 and none in step 6. The block
+holds 2,984 hold cells (1,115 delay cells, 1,869 buffers, 223.9 um2), half
+of the first look's count and area.
 
 Step 8 tested whether the later buffers came from delay cells aimed too
 close to the margin, by aiming them 10 ps past the tree stage's 2 ps. It
 placed 1,367 delay cells, but the global route and the ECO still added
-1,191 buffers, on other inputs, so the later padding comes from the change
-from estimated to routed wires and not from the aim. The step was not
-kept.
+1,191 buffers (1,309 in step 7), and the block held more hold cells than in
+step 7, so the aim does not save the later padding. The step was not kept.
 
 Result
 ------
