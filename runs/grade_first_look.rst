@@ -130,7 +130,8 @@ its 6,065 hold cells (4,633 ``BUFx2``, 1,432 ``BUFx4``, 5.6% of the cell
 area), 3,041 pad scan inputs, 973 gate inputs in front of data inputs, 940
 intake data inputs behind their port buffers, 898 macro inputs and 179 other
 data inputs, counted by where each chain of hold cells ends in the final
-netlist. Release 1.0 had 6,049 in revision A and 5,894 in revision B.
+netlist. Release 1.0 had 6,049 (485.4 um2) in revision A and 5,894
+(469.9 um2) in revision B.
 The worst routed path of each class, from the same script on the final
 database and its extracted parasitics:
 

@@ -299,6 +299,36 @@ runs that decided something follow the table.
      - 0
      - 8,381
      - grade_signoff
+   * - release 1.1, revision A
+     - ec09e01
+     - sign-off
+     - +152.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,680
+     - release_1_1
+   * - release 1.1, revision B
+     - ec09e01
+     - sign-off
+     - +177.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,700
+     - release_1_1
+   * - release 1.1, 1 GHz grade
+     - ec09e01
+     - sign-off
+     - +58.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,381
+     - release_1_1
 
 .. toctree::
 
@@ -317,3 +347,4 @@ runs that decided something follow the table.
    grade_first_look
    grade_closure
    grade_signoff
+   release_1_1

@@ -16,29 +16,32 @@ interface, design review and integration notes are in `doc/`.
 Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
 [doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit c23b246. Its release run, from a fresh clone with an
-empty build, passed `make ci` (9 passed) and then `make signoff
-SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS for both revisions, passed
-every project check and wrote both hand-off folders (record
-`runs/release_1_0.rst`). The figures of revisions A and B below come from
-that run and are in `runs/signoff.csv`.
+Release 1.1 is commit ec09e01 (tag `release-1.1`). It adds the 1 GHz grade
+(`signoff/wdu_1ghz.toml`) and keeps revisions A and B as released in 1.0.
+Its release run, from a fresh clone with an empty build, passed `make ci`
+(10 passed) and then `make signoff SIGNOFF_FLAGS=--record`, which gave
+SIGNOFF PASS for `wdu`, `wdu_revb` and `wdu_1ghz`, passed every project
+check and wrote the three hand-off folders (record `runs/release_1_1.rst`).
+The figures below come from that run and are in `runs/signoff.csv`.
 
-Closed since release 1.0: the 1 GHz grade is signed off (`signoff/wdu_1ghz.toml`,
-record `runs/grade_signoff.rst`), after a first look and eight closure runs
-(records `runs/grade_first_look.rst` and `runs/grade_closure.rst`). Open:
-nothing fails and `signoff/pending` is empty. The known weaknesses below
-stand, and figures that rest on the SRAM macros' typical-only view are
-estimates.
+Release 1.0 was commit c23b246 (tag `release-1.0`), with revisions A and B
+at 850 MHz (record `runs/release_1_0.rst`). Release 1.1 rebuilt both from
+the same RTL and gave the same layouts and figures.
+
+Closed: all three configurations are signed off. The grade was closed after
+a first look and eight closure runs (records `runs/grade_first_look.rst`,
+`runs/grade_closure.rst` and `runs/grade_signoff.rst`). Open: nothing fails
+and `signoff/pending` is empty. The known weaknesses below stand, and
+figures that rest on the SRAM macros' typical-only view are estimates.
 
 ## Targets and results
 
-Figures of revisions A and B from the release 1.0 run at commit c23b246;
-their flows, run again after the grade's changes to the shared flow, gave
-the same final DEFs and netlists. Figures of the 1 GHz grade from its sign-off at commit e4b0972
-(record `runs/grade_signoff.rst`). The grade's limits are revision B's but
-for the core period, the longest crossing bound and the outline.
+Figures from the release 1.1 run at commit ec09e01. Revisions A and B gave
+the figures of release 1.0, and the grade those of its sign-off at e4b0972.
+The grade's limits are revision B's but for the core period, the longest
+crossing bound and the outline.
 
 | target | limit | revision A | revision B | 1 GHz grade | from |
 |---|---|---|---|---|---|
@@ -66,8 +69,9 @@ for the core period, the longest crossing bound and the outline.
 ## State
 
 Both revisions are signed off. `make signoff SIGNOFF_FLAGS=--record` at
-commit c23b246 gave SIGNOFF PASS for `wdu` (28 checks passed, 6 not applicable for the
-command's own reasons) and for `wdu_revb` (29 passed, 5 not applicable),
+commit c23b246, and again at ec09e01, gave SIGNOFF PASS for `wdu` (28 checks
+passed, 6 not applicable for the command's own reasons) and for `wdu_revb`
+(29 passed, 5 not applicable),
 whose frozen logic, ports and pins match revision A's stitched layout. Every
 project check passed, among them the comparison that finds every north and
 west pin of revision B at revision A's coordinates and the hand-off pin
@@ -78,9 +82,9 @@ synthesis to the first sign-off of each revision, are listed in
 `runs/index.rst`.
 
 The 1 GHz grade is signed off. `make signoff-1ghz SIGNOFF_FLAGS=--record` at
-commit e4b0972 gave SIGNOFF PASS for `wdu_1ghz` (28 checks passed, 6 not
-applicable for the command's own reasons), and every project check of the
-grade passed: the floorplan and Vt checks, the comparison of its north and
+commit e4b0972, and the release 1.1 run at ec09e01, gave SIGNOFF PASS for
+`wdu_1ghz` (28 checks passed, 6 not applicable for the command's own
+reasons), and every project check of the grade passed: the floorplan and Vt checks, the comparison of its north and
 west pins with revision A's, skew and insertion, the scan shift simulation
 through its own chains, the four-state reset simulation of its final
 netlist, the scan enable report and the hand-off pin check. The grade kept
