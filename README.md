@@ -84,10 +84,11 @@ synthesis to the first sign-off of each revision, are listed in
 The 1 GHz grade is signed off. `make signoff-1ghz SIGNOFF_FLAGS=--record` at
 commit e4b0972, and the release 1.1 run at ec09e01, gave SIGNOFF PASS for
 `wdu_1ghz` (28 checks passed, 6 not applicable for the command's own
-reasons), and every project check of the grade passed: the floorplan and Vt checks, the comparison of its north and
-west pins with revision A's, skew and insertion, the scan shift simulation
-through its own chains, the four-state reset simulation of its final
-netlist, the scan enable report and the hand-off pin check. The grade kept
+reasons), and every project check of the grade passed: the floorplan and Vt
+checks, the comparison of its north and west pins with revision A's, skew
+and insertion, the scan shift simulation through its own chains, the
+four-state reset simulation of its final netlist, the scan enable report and
+the hand-off pin check. The grade kept
 the RTL, so revisions A and B stand as released. Its flow differs from
 theirs only in `flow/settings_1ghz.tcl`: hold is repaired after the tree
 alone with 50 ps of setup slack kept, the kit's delay cells go before
@@ -113,8 +114,8 @@ and left alone:
   three configurations. The intake registers need that padding because their
   inputs have a minimum delay of 0 against the mean clock arrival.
 - The grade's routed ECO adds about 630 hold buffers and routes about 1,500
-  nets again, because routing takes hold from inputs that passed on the
-  tree stage's estimate.
+  nets again, probably because routed wires take hold from inputs that
+  passed on the tree stage's estimate.
 - At 1.0 ns the bench's `thresholds` test misses a threshold sender that
   starts a transfer while one is in flight (mutant 14 of the draw), which it
   catches at 1.176 ns. The bench is locked, so the grade's configuration
