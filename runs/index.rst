@@ -250,7 +250,7 @@ runs that decided something follow the table.
      - 8,451
      - grade_closure
    * - 1 GHz grade, step 6: delay cells by script
-     - 4596244
+     - 028a261
      - final
      - +59.8
      - 0
