@@ -29,14 +29,16 @@ endif
 BUILD ?= build/wdu_1ghz
 FLOORPLAN_NETLIST = $(SYNTH_NETLIST)
 SCAN_SWAP = flow/scan_swap.tcl
-PLACE_START = $(BUILD)/3_stitch.odb
+SPARE_START = $(BUILD)/3_stitch.odb
+PLACE_START = $(BUILD)/3_spares.odb
 FEEDS_FILE = signoff/wdu_1ghz_feeds.toml
 COMMON := flow/common.tcl flow/settings.tcl flow/settings_revb.tcl flow/settings_1ghz.tcl
 else ifeq ($(REVISION),B)
 BUILD ?= build/wdu_revb
 FLOORPLAN_NETLIST = $(REVISION_A_BUILD)/wdu_scan.v
 SCAN_SWAP =
-PLACE_START = $(BUILD)/2_gpl.odb
+SPARE_START = $(BUILD)/2_gpl.odb
+PLACE_START = $(BUILD)/3_spares.odb
 FEEDS_FILE = signoff/wdu_revb_feeds.toml
 COMMON := flow/common.tcl flow/settings.tcl flow/settings_revb.tcl
 else ifeq ($(REVISION),A)
@@ -55,10 +57,10 @@ SCAN_STITCH ?= flow/scan_stitch.tcl
 SIGNOFF_CONFIG ?= signoff/wdu.toml
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_VIEW := $(BUILD)/views/fakeregfile_128x64.lib
-export GRADE REVISION BUILD FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST PLACE_START MACRO_VIEW
+export GRADE REVISION BUILD FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST SPARE_START PLACE_START MACRO_VIEW
 
-.PHONY: floorplan gpl stitch place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
-.PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes
+.PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
+.PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes spare-check spare-check-case
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -67,6 +69,12 @@ stitch: $(BUILD)/3_stitch.odb
 else
 stitch:
 	@echo "stitch: revision B reads revision A's stitched netlist $(FLOORPLAN_NETLIST) and does not stitch"; exit 1
+endif
+ifneq ($(SPARE_START),)
+spares: $(BUILD)/3_spares.odb
+else
+spares:
+	@echo "spares: revision A has no spare cells"; exit 1
 endif
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
@@ -150,6 +158,16 @@ $(FLOORPLAN_NETLIST):
 	$(MAKE) stitch REVISION=A BUILD=$(REVISION_A_BUILD)
 endif
 
+# spare cells after the global placement and the stitch, revision B and the
+# 1 GHz grade only
+ifneq ($(SPARE_START),)
+$(BUILD)/stamps/spares.sha: $(SPARE_START) $(MACRO_VIEW) $(COMMON) flow/spares.tcl FORCE
+	$(stamp)
+
+$(BUILD)/3_spares.odb: $(BUILD)/stamps/spares.sha
+	$(call stage,3_spares,spares)
+endif
+
 $(BUILD)/stamps/place.sha: $(PLACE_START) $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/place.tcl flow/scan_enable.tcl FORCE
 	$(stamp)
 
@@ -228,7 +246,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wdu_$(corner).lib) $(VIEWS)/wdu
 # constraints and pin file, the pins of the abstract and the DEF held to the
 # pin file, and a manifest with the sign-off result that the folder comes
 # from. Revision B's abstract and GDS are moved into its own frame, whose
-# origin is its die's lower-left corner.
+# origin is its die's lower-left corner. Revision B and the 1 GHz grade add
+# the list of their spare cells in that frame.
 SIGNOFF_NAME = $(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(filter B,$(REVISION)),wdu_revb,wdu))
 MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(REVISION))
 SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
@@ -245,6 +264,8 @@ handoff: views
 	  -rd gds_out=$(HANDOFF)/wdu.gds -rd top=wdu
 	python3 scripts/lef_frame.py $(HANDOFF)/wdu.def $(ABSTRACT_LEF) $(HANDOFF)/wdu.lef
 	python3 scripts/check_handoff_pins.py $(HANDOFF)/wdu_pins.tcl $(HANDOFF)/wdu.def $(HANDOFF)/wdu.lef
+	$(if $(SPARE_START),LAYOUT=$(BUILD)/final.odb SPARE_LIST=$(HANDOFF)/wdu_spares.txt $(PNR) scripts/spare_list.tcl \
+	  > $(BUILD)/logs/spare_list.log 2>&1 || (tail -n 20 $(BUILD)/logs/spare_list.log; exit 1))
 	python3 scripts/handoff_manifest.py $(HANDOFF) --revision $(MANIFEST_REVISION) \
 	  --commit $$(git describe --always --dirty --abbrev=40) --signoff $(SIGNOFF_REPORT)
 	ls -l $(HANDOFF)
@@ -294,6 +315,31 @@ skew: $(BUILD)/final.odb
 	  grep -E '^(clk|ring_clk)\.' $(BUILD)/logs/skew_$$corner.log; \
 	done
 
+# The spare cells of revision B and the 1 GHz grade against the plan in the
+# settings, and the same check on a copy of the final layout without one
+# group, which must fail and name that group.
+SPARE_CASE ?= $(BUILD)/spare_case.odb
+SPARE_CASE_GROUP = spare_3_2
+ifneq ($(SPARE_START),)
+spare-check:
+	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_spares.tcl
+
+spare-check-case:
+	LAYOUT=$(BUILD)/final.odb SPARE_CASE=$(SPARE_CASE) SPARE_CASE_GROUP=$(SPARE_CASE_GROUP) $(PNR) scripts/spare_case.tcl
+	@if output=$$(LAYOUT=$(SPARE_CASE) $(PNR) scripts/check_spares.tcl 2>&1); then \
+	  echo "$$output"; echo "$@: passed without $(SPARE_CASE_GROUP), and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(spares\.fault|spare check)'; \
+	if ! echo "$$output" | grep -Eq '^spare check: FAIL, [1-9][0-9]* faults$$' \
+	  || ! echo "$$output" | grep -Eq '^spares\.fault: .*\<$(SPARE_CASE_GROUP)\>'; then \
+	  echo "$@: failed without naming the missing group $(SPARE_CASE_GROUP)"; exit 1; \
+	fi; \
+	echo "$@: fails without $(SPARE_CASE_GROUP) and names it, as it must"
+else
+spare-check spare-check-case:
+	@echo "$@: FAIL, revision A has no spare cells"; exit 1
+endif
+
 # the project's own checks of the final layout; each runs, and any failure
 # fails the target at the end
 own-checks:
@@ -326,6 +372,8 @@ own-checks-revb:
 	$(MAKE) scan-sim SIM_DIR=$(BUILD)/sim SCAN_NETLIST=$(BUILD)/final.v \
 	  SCAN_TABLE=$(REVISION_A_BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
 	$(MAKE) reset-sim-netlist SIM_DIR=$(BUILD)/sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	$(MAKE) spare-check || failed=$$((failed + 1)); \
+	$(MAKE) spare-check-case || failed=$$((failed + 1)); \
 	echo "own checks of revision B: $$failed failed"; \
 	test $$failed -eq 0
 else
@@ -350,6 +398,8 @@ own-checks-1ghz: $(REVISION_A_BUILD)/final.def
 	$(MAKE) scan-sim SIM_DIR=$(BUILD)/sim SCAN_NETLIST=$(BUILD)/final.v \
 	  SCAN_TABLE=$(BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
 	$(MAKE) reset-sim-netlist SIM_DIR=$(BUILD)/sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	$(MAKE) spare-check || failed=$$((failed + 1)); \
+	$(MAKE) spare-check-case || failed=$$((failed + 1)); \
 	echo "own checks of the 1 GHz grade: $$failed failed"; \
 	test $$failed -eq 0
 else
@@ -430,21 +480,22 @@ $(BUILD)/wdu_final.png: $(BUILD)/final.odb flow/picture.tcl
 	@test -s $@
 
 # small pictures of the routed and the placed block, of revision B and of the
-# 1 GHz grade (cells and macros, wires left out), committed
+# 1 GHz grade (cells and macros, wires left out, spare cells in green),
+# committed
 doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=doc/wdu_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_layout.png -colors 16 doc/wdu_layout.png
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/4_place.def IMAGE=doc/wdu_place.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_place.png -colors 16 doc/wdu_place.png
-	QT_QPA_PLATFORM=offscreen DEF=build/wdu_revb/final.def IMAGE=doc/wdu_revb_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
+	QT_QPA_PLATFORM=offscreen DEF=build/wdu_revb/final.def IMAGE=doc/wdu_revb_layout.png IMAGE_WIDTH=900 SPARES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_revb_layout.png -colors 16 doc/wdu_revb_layout.png
-	QT_QPA_PLATFORM=offscreen DEF=build/wdu_1ghz/final.def IMAGE=doc/wdu_1ghz_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
+	QT_QPA_PLATFORM=offscreen DEF=build/wdu_1ghz/final.def IMAGE=doc/wdu_1ghz_layout.png IMAGE_WIDTH=900 SPARES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_1ghz_layout.png -colors 16 doc/wdu_1ghz_layout.png
 	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png
 
 clean:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* $(BUILD)/8_*
-	rm -rf $(BUILD)/final.* $(BUILD)/wdu_scan.v $(BUILD)/scan_chains.tsv $(BUILD)/handoff
+	rm -rf $(BUILD)/final.* $(BUILD)/wdu_scan.v $(BUILD)/scan_chains.tsv $(BUILD)/handoff $(BUILD)/spare_case.odb
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/views $(BUILD)/wdu_place.png $(BUILD)/wdu_final.png
 
 FORCE:

@@ -268,3 +268,51 @@ proc report_hold_cells {} {
   }
 }
 
+
+# Spares are counted by master at every stage, and each group must still
+# hold the whole mix, locked in place, so that a stage that loses, resizes or
+# moves a spare stops.
+proc report_spares {} {
+  set block [ord::get_db_block]
+  set property [odb::dbIntProperty_find $block spare_groups]
+  set expected_groups [expr {$property eq "NULL" ? 0 : [$property getValue]}]
+  set masters [dict create]
+  set groups [dict create]
+  set faults {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_[0-9]+_[0-9]+)_(.+)$} $name match group kind]} {
+      continue
+    }
+    dict incr masters [[$inst getMaster] getName]
+    dict lappend groups $group [list $kind [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is [$inst getPlacementStatus], not LOCKED"
+    }
+  }
+  set plan [list [list tie $::spare_tie_cell]]
+  foreach {kind master count} $::spare_cells {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend plan [list ${kind}_$index $master]
+    }
+  }
+  dict for {group cells} $groups {
+    if {[lsort $cells] ne [lsort $plan]} {
+      lappend faults "$group holds [lsort $cells]"
+    }
+  }
+  if {[dict size $groups] != $expected_groups} {
+    lappend faults "[dict size $groups] spare groups, expected $expected_groups"
+  }
+  set count 0
+  dict for {master number} $masters {
+    incr count $number
+  }
+  puts "spares: $count cells in [dict size $groups] groups"
+  foreach master [lsort [dict keys $masters]] {
+    puts "spares of $master: [dict get $masters $master]"
+  }
+  if {[llength $faults] > 0} {
+    error "spare cells lost, changed or moved:\n[join [lrange $faults 0 19] \n]"
+  }
+}

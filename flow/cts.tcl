@@ -174,5 +174,6 @@ report_clock_skew -hold -corner ff -digits 1
 report_design_area
 report_cell_usage
 
+report_spares
 write_db $::env(BUILD)/5_cts.odb
 write_def $::env(BUILD)/5_cts.def

@@ -96,4 +96,5 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
 global_connect
 check_macros
 check_supply_pins
+report_spares
 write_db $::env(BUILD)/8_eco.odb

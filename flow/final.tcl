@@ -20,6 +20,7 @@ puts "router violations: [router_violations $::env(BUILD)/reports/final_drc.rpt]
 
 # Extraction drops the router's patches, so the database and the DEF are
 # written first.
+report_spares
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $::env(BUILD)/final.v

@@ -41,5 +41,6 @@ report_clock_skew -setup -corner ss -digits 1
 report_clock_skew -hold -corner ff -digits 1
 report_design_area
 
+report_spares
 write_db $::env(BUILD)/6_grt.odb
 write_guides $::env(BUILD)/6_grt.guide

@@ -22,6 +22,12 @@ if {[info exists ::env(WIRES)] && $::env(WIRES)} {
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
+# spare cells highlighted where asked
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+  select -type Inst -name spare_* -highlight 0
+  gui::clear_selections
+}
+
 # an offscreen view has no size of its own, so the area is given
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \

@@ -45,6 +45,7 @@ report_cell_usage
 
 report_cell_counts
 
+report_spares
 write_db $::env(BUILD)/4_place.odb
 write_def $::env(BUILD)/4_place.def
 write_verilog -remove_cells [list $tap_master] $::env(BUILD)/4_place.v

@@ -17,6 +17,7 @@ detailed_route -output_drc $::env(BUILD)/reports/7_route_drc.rpt -verbose 1 \
   -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
 puts "router violations: [router_violations $::env(BUILD)/reports/7_route_drc.rpt]"
 
+report_spares
 write_db $::env(BUILD)/7_route.odb
 write_def $::env(BUILD)/7_route.def
 

@@ -133,6 +133,14 @@ set tree_hold_margin 2
 # setup slack that hold repair leaves on a path it pads
 set hold_setup_margin 0
 
+# spare cells, none by default
+set spare_cells {}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_clock_port clk
+set spare_columns 0
+set spare_rows 0
+set spare_distance_bound 0
+
 # routing and fill
 set bottom_routing_layer M2
 set top_routing_layer M7

@@ -16,7 +16,8 @@ gds = "build/wdu_revb/final.gds"
 [frozen]
 start = "build/wdu/3_stitch.def"
 keep = ["logic", "ports", "pins", "pin_order"]
-reason = "revision B gives up a strip along the south edge and is placed and routed again from revision A's stitched netlist, so its logic, ports and pins must stay exactly as revision A has them"
+except = ["spare_*_flop_*"]
+reason = "revision B gives up a strip along the south edge and is placed and routed again from revision A's stitched netlist, so its logic, ports and pins must stay exactly as revision A has them; the spare flip-flops, which the flow adds after global placement with their inputs tied low and their outputs open, are the only added registers"
 
 [[mode]]
 name = "func"
