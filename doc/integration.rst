@@ -291,7 +291,8 @@ The grade's figures come from its sign-off run at e4b0972 (record *1 GHz
 grade sign-off*). Power and drop rest on the macros' typical-only view and
 on 1.5 mW a macro, so they are estimates, and the top's share of the drop is
 the same 1.5% as for revision B. The delay cells are ordinary cells of the
-kit, barred by the kit's own flow with its other ``xp`` cells, and the
+kit, barred by the kit's own flow with its other ``xp`` cells to ease
+congestion, which they did not cost in the grade, and the
 sign-off's DRC, LVS and electrical checks passed with them. The grade's
 timing models are written as for the revisions, at 1.0 ns, and cover the
 functional mode only.

@@ -191,12 +191,18 @@ step 7, so the aim does not save the later padding. The step was not kept.
 Result
 ------
 
-Step 7 is the grade's flow (``flow/settings_1ghz.tcl``). Its global route
-has no overflow (4 gcell edges exceed the capacity as the routing adjustment
-reduces it, each with free tracks, against 6 in the first look), detailed
+Step 7 is the grade's flow (``flow/settings_1ghz.tcl``). Its first global
+route left a total overflow of 5 tracks, all on M6, on 4 gcell edges, and the
+route after the repair left 4 tracks on 4 edges. The congestion report lists
+those 4 edges as horizontal, each with 7 wires where the 25% routing
+adjustment leaves a capacity of 6, and the route guides put the wires of every
+one of them on M6. The router found free tracks on all of them. The first
+look's global route ended with 6 edges over the adjusted capacity. Detailed
 routing leaves no violation, and the routed ECO added 630 hold buffers and
-routed 1,483 nets again, with no violation after. Its worst paths by class,
-routed and extracted:
+routed 1,483 nets again, with no violation after. The ECO's own global route
+stored no congestion marker, so the ECO's congestion report repeats the 4
+edges above. The grade's release 1.1 run (ec09e01) gave the same figures.
+Step 7's worst paths by class, routed and extracted:
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +241,73 @@ delay requires, and it keeps the 50 ps setup margin that the repair was set
 to leave. The worst register-to-register path, at +78.3 ps, has no hold
 cell. Setup is 13 ps below step 1's, which is the price of 4,000 fewer hold
 cells, and 6.9 ps above the first look.
+
+Routing
+-------
+
+Every step routed with no violation. The global route of each left a few
+gcell edges over the adjusted capacity, each by one track, except one edge of
+step 7's first route, over by two. Where the router's count by layer or the
+route guides show the layer, it is M6, except one edge of step 5 near the
+north pins, which the congestion report gives with a capacity of 20, a usage
+of 19 and no layer. The router found free tracks on every edge. Steps 0, 1
+and 3 have no delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - gcell edges over the adjusted capacity, first route
+     - the same, after the repair
+     - wire after detailed routing, before the ECO (um)
+   * - 0
+     - 8
+     - 6
+     - 338,244
+   * - 1
+     - 7
+     - 4
+     - 340,491
+   * - 2
+     - 7
+     - 2
+     - 338,469
+   * - 3
+     - 1
+     - 1
+     - 342,073
+   * - 4
+     - 3
+     - 1
+     - 340,564
+   * - 5
+     - 8
+     - 8
+     - 341,379
+   * - 6
+     - 13
+     - 13
+     - 351,307
+   * - 7
+     - 4 (5 tracks)
+     - 4
+     - 339,826
+   * - 8
+     - 1
+     - 1
+     - 340,568
+   * - 3, with 24 delay cells on scan links
+     - 2
+     - 3
+     - 341,830
+
+Step 7's delay cells cost no routing. Against step 3, which has the same
+chains and no delay cell, step 7 routed with 2,247 um less wire, and after
+the repair its global route left 4 edges over the adjusted capacity where
+step 3 left 1, within the 1 to 6 of steps 0, 1 and 3. In step 6 the same
+1,115 delay cells stood at the instances' origins, and the block needed
+11,481 um more wire than in step 7, with 13 edges over the adjusted capacity.
+The first try of step 2 left no log, so it has no row.
 
 Left alone
 ----------

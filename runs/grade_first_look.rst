@@ -30,8 +30,10 @@ Placement
 The placed design holds 32,048 cells without taps, 51% of the core as the
 router counts it. With ideal clocks, setup at SS is met by 115.1 ps and hold
 at FF by 4.8 ps after 471 hold buffers. The global route over the placement
-has no overflow: 6 gcell edges on M6 exceed the capacity as the routing
-adjustment reduces it, and every one of them has free tracks.
+left a total overflow of 6 tracks, all on M6. Six gcell edges each carry one
+wire more than the capacity that the 25% routing adjustment leaves, and the
+router found free tracks on every one of them. The congestion report of this
+placement, which lists the edges, was not kept.
 
 Worst setup path of each class at SS in ``func``, from
 ``scripts/path_classes.tcl`` on the placed database (placement parasitics,
@@ -123,6 +125,12 @@ period with the tree built and the wires extracted:
      - +56.0
      - +5.2
      - 6,065 in all, 483.9 um2
+
+The global route of this run left 8 gcell edges over the adjusted capacity,
+all on M6 and each by one track, and 6 after the repair, each by one track.
+The router found free tracks on all of them. The route after the repair
+gives no count by layer, and its congestion report and route guides were not
+kept, so the layer of those 6 edges is not known.
 
 The final database holds 37,801 cells without taps (SLVT 0.1%), 54.36% of the
 core, with no router violation, and the routed ECO had nothing to repair. Of

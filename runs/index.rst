@@ -3,8 +3,14 @@ Runs
 
 Each row is a run that reached the stage named. Setup is at SS in func and
 hold at FF, in ps. Area is that of the cells and macros, with taps where the
-flow reports it and without them where the sign-off does. Records of the
-runs that decided something follow the table.
+flow reports it and without them where the sign-off does. Overflow is the
+global router's own total, in tracks over the capacity left by the layer
+adjustment, after the repair at the global route stage (for a placement,
+over its trial route). In every run that the router's figure is given for,
+each such edge had free tracks left. The rows up to release 1.0 were written
+as 0 because no edge was over its full capacity, and their logs were not
+kept, so the router's own figure for them is not known. Records of the runs
+that decided something follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +191,7 @@ runs that decided something follow the table.
      - +115.1
      - 0
      - +4.8
-     - 0
+     - 6
      - 
      - 8,218
      - grade_first_look
@@ -195,7 +201,7 @@ runs that decided something follow the table.
      - +56.0
      - 0
      - +5.2
-     - 0
+     - 6
      - 0
      - 8,710
      - grade_first_look
@@ -205,7 +211,7 @@ runs that decided something follow the table.
      - +75.9
      - 0
      - +7.8
-     - 0
+     - 4
      - 0
      - 8,848
      - grade_closure
@@ -215,7 +221,7 @@ runs that decided something follow the table.
      - +45.0
      - 0
      - +7.8
-     - 0
+     - 2
      - 0
      - 8,651
      - grade_closure
@@ -225,7 +231,7 @@ runs that decided something follow the table.
      - +82.4
      - 0
      - +9.9
-     - 0
+     - 1
      - 0
      - 8,550
      - grade_closure
@@ -235,7 +241,7 @@ runs that decided something follow the table.
      - +58.1
      - 0
      - +5.9
-     - 0
+     - 1
      - 0
      - 8,382
      - grade_closure
@@ -245,7 +251,7 @@ runs that decided something follow the table.
      - +74.5
      - 0
      - +9.7
-     - 0
+     - 8
      - 0
      - 8,451
      - grade_closure
@@ -255,7 +261,7 @@ runs that decided something follow the table.
      - +59.8
      - 0
      - +5.8
-     - 0
+     - 13
      - 0
      - 8,398
      - grade_closure
@@ -265,7 +271,7 @@ runs that decided something follow the table.
      - +62.9
      - 0
      - +9.4
-     - 0
+     - 4
      - 0
      - 8,448
      - grade_closure
@@ -275,7 +281,7 @@ runs that decided something follow the table.
      - +64.9
      - 0
      - +10.3
-     - 0
+     - 1
      - 0
      - 8,463
      - grade_closure
@@ -295,7 +301,7 @@ runs that decided something follow the table.
      - +58.8
      - 0
      - +8.9
-     - 0
+     - 4
      - 0
      - 8,381
      - grade_signoff
@@ -305,7 +311,7 @@ runs that decided something follow the table.
      - +152.6
      - 0
      - +7.3
-     - 0
+     - 14
      - 0
      - 8,680
      - release_1_1
@@ -315,7 +321,7 @@ runs that decided something follow the table.
      - +177.6
      - 0
      - +5.6
-     - 0
+     - 6
      - 0
      - 8,700
      - release_1_1
@@ -325,7 +331,7 @@ runs that decided something follow the table.
      - +58.8
      - 0
      - +8.9
-     - 0
+     - 4
      - 0
      - 8,381
      - release_1_1

@@ -121,10 +121,17 @@ and left alone:
   catches at 1.176 ns. The bench is locked, so the grade's configuration
   also runs that test at 1.176 ns as an extra bench; a directed test that
   does not rest on the period was not written.
-- The grade's delay cells (`HB1xp67` to `HB4xp67`) are cells that the kit's
-  own flow bars with its other `xp` cells. The sign-off's DRC, LVS and
-  electrical checks passed with them, and the DRC deck samples 36 of the
-  die's 180 windows.
+- The grade's delay cells (`HB1xp67` to `HB4xp67`) are among the `xp` and
+  `x1p` cells that the kit's own flow bars to ease congestion (*ASAP7
+  platform configuration* of OpenROAD-flow-scripts, section on cells not to
+  use). In the grade they cost no routing. Closure step 7, the grade's flow
+  with 1,115 delay cells, routed with 339,826 um of wire and no violation,
+  and its global route left 4 gcell edges on M6 one track over the adjusted
+  capacity, all with free tracks. Step 3, with the same chains and no delay
+  cell, needed 342,073 um and left 1 such edge (*1 GHz grade, hold repair
+  and chain order*, Routing). The sign-off's DRC, LVS and electrical checks
+  passed with the delay cells, and the DRC deck samples 36 of the die's 180
+  windows.
 - Power, drop and the timing of paths through the SRAM macros are
   estimates: the macros have a typical timing view only, and each counts at
   the specification's 1.5 mW.
