@@ -257,10 +257,11 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Spare flip-flops are on no chain, so the chains must hold every other one.
 check chains {
   set flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr flops
     }
   }
@@ -314,7 +315,7 @@ check chains {
     incr stitched $length
   }
   if {$stitched != $flops} {
-    error "the chains hold $stitched of $flops scan flip-flops"
+    error "the chains hold $stitched of $flops scan flip-flops other than spares"
   }
   format "16 chains hold all %d scan flip-flops, %d to %d each, parities as recorded" $flops [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]
 }

@@ -50,6 +50,7 @@ set spare_area 0.0
 set masters [dict create]
 set groups [dict create]
 set spare_insts {}
+set in_use 0
 set kind_centres [dict create]
 set unit_cells [dict create]
 foreach inst [$block getInsts] {
@@ -78,12 +79,18 @@ foreach inst [$block getInsts] {
   }
   if {$kind eq "tie"} {
     incr tie_count
+  } elseif {[set function [odb::dbStringProperty_find $inst eco_function]] ne "NULL"} {
+    # taken by a metal-only change, so no longer free
+    incr spare_count
+    incr in_use
+    puts "spares.in_use: $name as [$function getValue]"
   } else {
     incr spare_count
     lappend spare_insts [list $inst $group $kind]
     dict lappend kind_centres $kind [centre $box]
   }
 }
+puts "spares.free: [llength $spare_insts] free, $in_use taken by metal-only changes"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set spare_area [expr {$spare_area / $dbu / $dbu}]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

@@ -52,7 +52,9 @@ def scan_flops(netlist):
     try:
         with open(netlist) as text:
             for line in text:
-                if re.match(r"\s*SDFH\w+\s", line):
+                # spare flip-flops are on no chain
+                match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
+                if match and not match.group(1).startswith("spare_"):
                     count += 1
     except OSError as error:
         fail(str(error))
@@ -69,7 +71,7 @@ def main():
     flops = scan_flops(netlist)
     total = sum(row["length"] for row in chains)
     if flops != total:
-        fail(f"the chains hold {total} flip-flops, {netlist} has {flops} scan flip-flops")
+        fail(f"the chains hold {total} flip-flops, {netlist} has {flops} scan flip-flops other than spares")
 
     lengths = ", ".join(str(row["length"]) for row in chains)
     parities = ", ".join(f"1'b{row['parity']}" for row in chains)
