@@ -17,6 +17,34 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 
+# A metal-only change applies the patch ECO_PATCH to revision B's routed
+# layout, or with GRADE=1GHZ to the grade's, in a folder of its own named by
+# the patch's first word (eco/trial_buffer.patch builds
+# build/wdu_revb_eco_trial). Revision and folder are set here, not taken from
+# the environment, so that a nested make cannot write the change into the
+# base.
+ECO_PATCH ?=
+ifneq ($(ECO_PATCH),)
+ECO_NAME ?= $(firstword $(subst _, ,$(basename $(notdir $(ECO_PATCH)))))
+ifeq ($(GRADE),1GHZ)
+ECO_BASE_BUILD = build/wdu_1ghz
+ECO_BASE_MAKE = GRADE=1GHZ
+else
+REVISION = B
+ifneq ($(REVISION),B)
+$(error a metal-only change applies to revision B or the 1 GHz grade)
+endif
+ECO_BASE_BUILD = build/wdu_revb
+ECO_BASE_MAKE = REVISION=B
+endif
+ECO_BASE = $(ECO_BASE_BUILD)/final.odb
+ECO_BASE_SPEF = $(ECO_BASE_BUILD)/final.spef
+BUILD = $(ECO_BASE_BUILD)_eco_$(ECO_NAME)
+ifneq ($(filter build/wdu build/wdu_revb build/wdu_1ghz,$(patsubst %/,%,$(BUILD))),)
+$(error a metal-only change is built in its own folder, not in $(BUILD))
+endif
+endif
+
 # Revision B gives up a strip along the south edge. It starts from revision
 # A's stitched netlist and pin file, so it neither swaps nor stitches.
 REVISION ?= A
@@ -58,9 +86,10 @@ SIGNOFF_CONFIG ?= signoff/wdu.toml
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_VIEW := $(BUILD)/views/fakeregfile_128x64.lib
 export GRADE REVISION BUILD FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST SPARE_START PLACE_START MACRO_VIEW
+export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
-.PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes spare-check spare-check-case
+.PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial spare-check spare-check-case
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -198,11 +227,31 @@ $(BUILD)/stamps/eco.sha: $(BUILD)/7_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_V
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.sha
 	$(call stage,8_eco,eco)
 
+ifeq ($(ECO_PATCH),)
 $(BUILD)/stamps/final.sha: $(BUILD)/8_eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/final.tcl FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final.sha
 	$(call stage,final,final)
+
+eco-metal:
+	@echo "eco-metal: FAIL, name the patch, as in make eco-metal ECO_PATCH=eco/trial_buffer.patch"; exit 1
+else
+# The metal-only change takes its final layout from the base's, with the
+# patch applied, and not from the stages above. The base is built only where
+# it is missing.
+$(BUILD)/stamps/eco_metal.sha: $(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_PATCH) $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/eco_metal.tcl FORCE
+	$(stamp)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/eco_metal.sha
+	$(call stage,eco_metal,eco_metal)
+	@grep '^eco:' $(BUILD)/logs/eco_metal.log
+
+$(ECO_BASE) $(ECO_BASE_SPEF) &:
+	$(MAKE) final $(ECO_BASE_MAKE) BUILD=$(ECO_BASE_BUILD) ECO_PATCH=
+
+eco-metal: $(BUILD)/final.odb
+endif
 
 # GDS from the final DEF and the cells' layouts, in the kit's layer map
 GDS_FILES = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -248,8 +297,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wdu_$(corner).lib) $(VIEWS)/wdu
 # from. Revision B's abstract and GDS are moved into its own frame, whose
 # origin is its die's lower-left corner. Revision B and the 1 GHz grade add
 # the list of their spare cells in that frame.
-SIGNOFF_NAME = $(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(filter B,$(REVISION)),wdu_revb,wdu))
-MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(REVISION))
+SIGNOFF_NAME = $(if $(ECO_PATCH),$(notdir $(BUILD)),$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(filter B,$(REVISION)),wdu_revb,wdu)))
+MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(REVISION))$(if $(ECO_PATCH),-ECO-$(ECO_NAME))
 SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
 handoff: views
 	rm -rf $(HANDOFF)
@@ -433,10 +482,31 @@ signoff-revb:
 	$(REVISION_B_MAKE) enable-report handoff || status=1; \
 	exit $$status
 
+# Revision B's base, the trial patch on it with its GDS and views, then its
+# sign-off, the pins against revision A and the scan shift and reset
+# simulations of its netlist. Each runs, and any failure fails the target at
+# the end.
+ECO_TRIAL_BUILD = build/wdu_revb_eco_trial
+ECO_TRIAL_MAKE = $(MAKE) REVISION=B ECO_PATCH=eco/trial_buffer.patch BUILD=$(ECO_TRIAL_BUILD)
+signoff-eco-trial:
+	$(MAKE) final REVISION=B BUILD=build/wdu_revb ECO_PATCH=
+	$(ECO_TRIAL_MAKE) eco-metal views
+	failed=0; \
+	signoff run signoff/wdu_revb_eco_trial.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(ECO_TRIAL_MAKE) compare-pins || failed=$$((failed + 1)); \
+	$(ECO_TRIAL_MAKE) spare-check || failed=$$((failed + 1)); \
+	$(ECO_TRIAL_MAKE) scan-sim SIM_DIR=$(ECO_TRIAL_BUILD)/sim SCAN_NETLIST=$(ECO_TRIAL_BUILD)/final.v \
+	  SCAN_TABLE=$(REVISION_A_BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
+	$(ECO_TRIAL_MAKE) reset-sim-netlist SIM_DIR=$(ECO_TRIAL_BUILD)/sim RESET_NETLIST=$(ECO_TRIAL_BUILD)/final.v \
+	  || failed=$$((failed + 1)); \
+	echo "sign-off of the trial change: $$failed failed"; \
+	test $$failed -eq 0
+
 # From a clean tree to the GDS and the views, then the whole sign-off, the
 # project's own checks and the hand-off folder, for revision A, revision B and
-# the 1 GHz grade. A sign-off
-# takes many minutes and much memory, so one such run at a time on a machine.
+# the 1 GHz grade, and last the trial of the metal-only change on revision B,
+# which is signed off but not handed off. A sign-off takes many minutes and
+# much memory, so one such run at a time on a machine.
 signoff:
 	$(MAKE) clean
 	rm -rf $(SYNTH_DIR)
@@ -447,6 +517,7 @@ signoff:
 	$(MAKE) enable-report handoff || status=1; \
 	$(MAKE) signoff-revb || status=1; \
 	$(MAKE) signoff-1ghz || status=1; \
+	$(MAKE) signoff-eco-trial || status=1; \
 	exit $$status
 
 # feed points of the top's grid, generated into the sign-off configuration
