@@ -18,14 +18,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # A metal-only change applies the patch ECO_PATCH to revision B's routed
-# layout, or with GRADE=1GHZ to the grade's, in a folder of its own named by
-# the patch's first word (eco/trial_buffer.patch builds
-# build/wdu_revb_eco_trial). Revision and folder are set here, not taken from
-# the environment, so that a nested make cannot write the change into the
-# base.
+# layout, or with GRADE=1GHZ to the grade's, in a folder of its own named
+# after the patch (eco/trial.patch builds build/wdu_revb_eco_trial).
+# Revision and folder are set here, not taken from the environment, so that
+# a nested make cannot write the change into the base.
 ECO_PATCH ?=
 ifneq ($(ECO_PATCH),)
-ECO_NAME ?= $(firstword $(subst _, ,$(basename $(notdir $(ECO_PATCH)))))
+ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
 ifeq ($(GRADE),1GHZ)
 ECO_BASE_BUILD = build/wdu_1ghz
 ECO_BASE_MAKE = GRADE=1GHZ
@@ -89,7 +88,7 @@ export GRADE REVISION BUILD FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLI
 export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
-.PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial spare-check spare-check-case
+.PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial eco-base-check spare-check spare-check-case eco-patch-cases
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -235,7 +234,7 @@ $(BUILD)/final.odb: $(BUILD)/stamps/final.sha
 	$(call stage,final,final)
 
 eco-metal:
-	@echo "eco-metal: FAIL, name the patch, as in make eco-metal ECO_PATCH=eco/trial_buffer.patch"; exit 1
+	@echo "eco-metal: FAIL, name the patch, as in make eco-metal ECO_PATCH=eco/trial.patch"; exit 1
 else
 # The metal-only change takes its final layout from the base's, with the
 # patch applied, and not from the stages above. The base is built only where
@@ -365,17 +364,25 @@ skew: $(BUILD)/final.odb
 	done
 
 # The spare cells of revision B and the 1 GHz grade against the plan in the
-# settings, and the same check on a copy of the final layout without one
-# group, which must fail and name that group.
+# settings, and the same check on two copies of the final layout, which must
+# fail: one without a group, whose fault names the group, and one without
+# the spare flip-flops within the bound of a cell of the issue control, whose
+# fault names the unit and the kind. Both copies are written in turn to the
+# one file SPARE_CASE.
 SPARE_CASE ?= $(BUILD)/spare_case.odb
 SPARE_CASE_GROUP = spare_3_2
+SPARE_CASE_UNIT = u_issue
+SPARE_CASE_KIND = flop
+SPARE_CASE_MAKE = LAYOUT=$(BUILD)/final.odb SPARE_CASE=$(SPARE_CASE) $(PNR) scripts/spare_case.tcl
+SPARE_CASE_CHECK = LAYOUT=$(SPARE_CASE) $(PNR) scripts/check_spares.tcl 2>&1
 ifneq ($(SPARE_START),)
 spare-check:
 	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_spares.tcl
 
 spare-check-case:
-	LAYOUT=$(BUILD)/final.odb SPARE_CASE=$(SPARE_CASE) SPARE_CASE_GROUP=$(SPARE_CASE_GROUP) $(PNR) scripts/spare_case.tcl
-	@if output=$$(LAYOUT=$(SPARE_CASE) $(PNR) scripts/check_spares.tcl 2>&1); then \
+	@mkdir -p $(dir $(SPARE_CASE))
+	SPARE_CASE_GROUP=$(SPARE_CASE_GROUP) SPARE_CASE_KIND= $(SPARE_CASE_MAKE)
+	@if output=$$($(SPARE_CASE_CHECK)); then \
 	  echo "$$output"; echo "$@: passed without $(SPARE_CASE_GROUP), and must fail"; exit 1; \
 	fi; \
 	echo "$$output" | grep -E '^(spares\.fault|spare check)'; \
@@ -384,6 +391,16 @@ spare-check-case:
 	  echo "$@: failed without naming the missing group $(SPARE_CASE_GROUP)"; exit 1; \
 	fi; \
 	echo "$@: fails without $(SPARE_CASE_GROUP) and names it, as it must"
+	SPARE_CASE_GROUP= SPARE_CASE_KIND=$(SPARE_CASE_KIND) SPARE_CASE_UNIT=$(SPARE_CASE_UNIT) $(SPARE_CASE_MAKE)
+	@if output=$$($(SPARE_CASE_CHECK)); then \
+	  echo "$$output"; echo "$@: passed without spare $(SPARE_CASE_KIND)s near $(SPARE_CASE_UNIT), and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(spares\.fault|spares\.distance $(SPARE_CASE_UNIT) $(SPARE_CASE_KIND):|spare check)'; \
+	if ! echo "$$output" | grep -Eq '^spare check: FAIL, [1-9][0-9]* faults$$' \
+	  || ! echo "$$output" | grep -Eq '^spares\.fault: $(SPARE_CASE_UNIT): .* from the nearest spare $(SPARE_CASE_KIND), .* over '; then \
+	  echo "$@: failed without a distance fault of $(SPARE_CASE_UNIT) to a spare $(SPARE_CASE_KIND)"; exit 1; \
+	fi; \
+	echo "$@: fails without spare $(SPARE_CASE_KIND)s near $(SPARE_CASE_UNIT) and names the distance, as it must"
 else
 spare-check spare-check-case:
 	@echo "$@: FAIL, revision A has no spare cells"; exit 1
@@ -482,25 +499,102 @@ signoff-revb:
 	$(REVISION_B_MAKE) enable-report handoff || status=1; \
 	exit $$status
 
+# A change starts from the layout that was handed off, so revision B's final
+# database must be the hand-off folder's wdu.odb.
+ECO_BASE_MANIFEST = build/wdu_revb/handoff/MANIFEST.txt
+eco-base-check:
+	@test -s $(ECO_BASE_MANIFEST) || { echo "eco base: FAIL, no $(ECO_BASE_MANIFEST); run make handoff REVISION=B"; exit 1; }
+	@base=$$(sha256sum build/wdu_revb/final.odb | cut -d' ' -f1); \
+	if grep -Eq "^$$base +[0-9]+ +wdu\.odb$$" $(ECO_BASE_MANIFEST); then \
+	  echo "eco base: PASS, build/wdu_revb/final.odb is the handed-off wdu.odb"; \
+	else \
+	  echo "eco base: FAIL, build/wdu_revb/final.odb is not the wdu.odb of $(ECO_BASE_MANIFEST)"; exit 1; \
+	fi
+
 # Revision B's base, the trial patch on it with its GDS and views, then its
-# sign-off, the pins against revision A and the scan shift and reset
-# simulations of its netlist. Each runs, and any failure fails the target at
-# the end.
+# sign-off, the base against the hand-off, the pins against revision A, the
+# spare check, the stage's refusals on bad patches, and the scan shift and
+# reset simulations of its netlist. Each runs, and any failure fails the
+# target at the end.
 ECO_TRIAL_BUILD = build/wdu_revb_eco_trial
-ECO_TRIAL_MAKE = $(MAKE) REVISION=B ECO_PATCH=eco/trial_buffer.patch BUILD=$(ECO_TRIAL_BUILD)
+ECO_TRIAL_MAKE = $(MAKE) REVISION=B ECO_PATCH=eco/trial.patch BUILD=$(ECO_TRIAL_BUILD)
 signoff-eco-trial:
 	$(MAKE) final REVISION=B BUILD=build/wdu_revb ECO_PATCH=
 	$(ECO_TRIAL_MAKE) eco-metal views
 	failed=0; \
+	$(MAKE) eco-base-check || failed=$$((failed + 1)); \
 	signoff run signoff/wdu_revb_eco_trial.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(ECO_TRIAL_MAKE) compare-pins || failed=$$((failed + 1)); \
 	$(ECO_TRIAL_MAKE) spare-check || failed=$$((failed + 1)); \
+	$(MAKE) eco-patch-cases REVISION=B || failed=$$((failed + 1)); \
 	$(ECO_TRIAL_MAKE) scan-sim SIM_DIR=$(ECO_TRIAL_BUILD)/sim SCAN_NETLIST=$(ECO_TRIAL_BUILD)/final.v \
 	  SCAN_TABLE=$(REVISION_A_BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
 	$(ECO_TRIAL_MAKE) reset-sim-netlist SIM_DIR=$(ECO_TRIAL_BUILD)/sim RESET_NETLIST=$(ECO_TRIAL_BUILD)/final.v \
 	  || failed=$$((failed + 1)); \
 	echo "sign-off of the trial change: $$failed failed"; \
 	test $$failed -eq 0
+
+# The metal-only stage on its own patches against revision B's base. Every
+# bad patch must be refused before the route, with the error of the rule that
+# it breaks, and the good one must be routed and report the net that its
+# dropped logic leaves without loads. The cases run in a folder beside the
+# base, which is built only if it is missing.
+ECO_CASES = tests/cases/eco
+ECO_CASES_BASE = build/wdu_revb
+ECO_CASES_BUILD = build/wdu_revb_eco_cases
+ECO_BAD_CASES = \
+  "bad_statement.patch|'resize' is refused" \
+  "bad_use_logic.patch|_45442_ is not a spare cell" \
+  "bad_use_tie.patch|spare_5_2_tie is not a spare cell" \
+  "bad_pin_before_use.patch|spare_5_2_nand2_0 is not taken by a use statement" \
+  "bad_taken_twice.patch|spare spare_5_2_inv_0 is taken twice" \
+  "bad_connect_tie_net.patch|spare_5_2_low is a spare group's tie net" \
+  "bad_connect_connected.patch|_30943_/B1 is on _12428_: disconnect it first" \
+  "bad_input_open.patch|input _30943_/B1 is left unconnected" \
+  "bad_spare_pin_open.patch|spare spare_5_2_buf_0 has its pin A unconnected" \
+  "bad_net_unused.patch|net eco_case_unused is declared but not connected" \
+  "bad_two_drivers.patch|net net655 has 2 drivers"
+ECO_GOOD_CASE = good_dropped.patch
+ECO_GOOD_DROPPED = _27096_
+ECO_CASE_RUN = REVISION=B GRADE=850MHZ ECO_BASE=$(ECO_CASES_BASE)/final.odb \
+  MACRO_VIEW=$(ECO_CASES_BASE)/views/fakeregfile_128x64.lib FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  $(PNR) flow/eco_metal.tcl
+ifeq ($(REVISION),B)
+eco-patch-cases:
+	@test -f $(ECO_CASES_BASE)/final.odb -a -f $(ECO_CASES_BASE)/final.spef \
+	  -a -f $(ECO_CASES_BASE)/views/fakeregfile_128x64.lib \
+	  || $(MAKE) final REVISION=B BUILD=$(ECO_CASES_BASE) ECO_PATCH=
+	@failed=0; start=$$(date +%s); \
+	for entry in $(ECO_BAD_CASES); do \
+	  patch=$${entry%%|*}; phrase=$${entry#*|}; \
+	  folder=$(ECO_CASES_BUILD)/$${patch%.patch}; log=$$folder/eco_metal.log; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  if ECO_PATCH=$(ECO_CASES)/$$patch BUILD=$$folder $(ECO_CASE_RUN) > $$log 2>&1; then \
+	    echo "$$patch: accepted, and must be refused"; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$phrase" $$log || test -e $$folder/reports/eco_metal_drc.rpt; then \
+	    tail -n 5 $$log; echo "$$patch: failed, but not with \"$$phrase\" before the route"; failed=$$((failed + 1)); \
+	  else \
+	    echo "$$patch: refused, as it must"; \
+	  fi; \
+	done; \
+	folder=$(ECO_CASES_BUILD)/$(basename $(ECO_GOOD_CASE)); log=$$folder/eco_metal.log; \
+	rm -rf $$folder; mkdir -p $$folder; \
+	if ECO_PATCH=$(ECO_CASES)/$(ECO_GOOD_CASE) BUILD=$$folder $(ECO_CASE_RUN) > $$log 2>&1; then \
+	  dropped=$$(sed -n 's/^eco: nets left without loads by dropped logic [0-9]*: *//p' $$log); \
+	  if test "$$dropped" = "$(ECO_GOOD_DROPPED)"; then \
+	    echo "$(ECO_GOOD_CASE): accepted, drops $$dropped"; \
+	  else \
+	    echo "$(ECO_GOOD_CASE): accepted, but drops '$$dropped' and not $(ECO_GOOD_DROPPED)"; failed=$$((failed + 1)); \
+	  fi; \
+	else \
+	  tail -n 25 $$log; echo "$(ECO_GOOD_CASE): failed, and must be accepted"; failed=$$((failed + 1)); \
+	fi; \
+	echo "eco patch cases: $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+else
+eco-patch-cases:
+	@echo "$@: FAIL, the cases are written against revision B's base, run with REVISION=B"; exit 1
+endif
 
 # From a clean tree to the GDS and the views, then the whole sign-off, the
 # project's own checks and the hand-off folder, for revision A, revision B and

@@ -16,9 +16,9 @@ Running a change
 
 .. code-block:: sh
 
-   make eco-metal ECO_PATCH=eco/trial_buffer.patch
+   make eco-metal ECO_PATCH=eco/trial.patch
 
-The first word of the patch's file name names the folder, here
+The patch's file name, without its extension, names the folder, here
 ``build/wdu_revb_eco_trial``. The base is revision B's ``final.odb`` with its
 ``final.spef``, and it is built first if it is missing. The stage reruns when
 the content of the base, the patch, the constraints or the flow scripts
@@ -120,7 +120,7 @@ lower enclosure lies on M1.
 Trial
 -----
 
-``eco/trial_buffer.patch`` takes one spare buffer into a long net of
+``eco/trial.patch`` takes one spare buffer into a long net of
 revision B and keeps the function. It was applied and signed off to try the
 stage before a change needs it. The trial layout is not handed off or
 released. Its figures, the nets and layers it changed and its sign-off are
@@ -143,10 +143,15 @@ A real change of function is made in this order.
    ``untie``, ``disconnect``, ``connect`` and ``net`` statements, and the
    cells that drop out are left in place with their outputs unloaded.
 4. The change gets its own sign-off configuration, a copy of the trial's
-   with ``files.synth`` pointing at the new netlist, ``[frozen]`` against
-   revision B's final database, and ``layers`` listing the layers that its
-   own stage report does not show as touched. The bench, the equivalence
-   and every layout and timing check then run on the changed layout.
+   with ``files.synth`` pointing at the new netlist and ``[frozen]``
+   against the base's final database. It keeps the base layers, pins,
+   outline, ports and pin order, and ``layers`` lists the layers that its
+   own stage report does not show as touched. It drops ``logic``, which a
+   change of function breaks by definition and which the equivalence with
+   the new netlist covers, and drops ``clock_tree`` or lists under
+   ``except``, with the reason, a spare flip-flop whose clock pin moves to
+   another leaf. The bench, the equivalence and every layout and timing
+   check then run on the changed layout.
 5. A spare flip-flop that joins a chain changes that chain's length, so the
    scan chain table and the shift simulation take the new chain.
 

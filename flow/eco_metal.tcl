@@ -408,15 +408,23 @@ dict for {name function} $used_spares {
     }
   }
 }
+# A net of the base that a change leaves without loads, or empties, belongs
+# to logic that the change drops. Its cells stay in place, as a metal-only
+# change requires, and it is reported.
+set dropped {}
 foreach name $touched {
   set net [$block findNet $name]
   set drivers 0
   set loads 0
+  set spare_driver 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
       incr loads
     } else {
       incr drivers
+      if {[dict exists $used_spares [[$iterm getInst] getName]]} {
+        set spare_driver 1
+      }
     }
   }
   foreach bterm [$net getBTerms] {
@@ -426,7 +434,9 @@ foreach name $touched {
       incr loads
     }
   }
-  if {$drivers != 1 || $loads == 0} {
+  if {$loads == 0 && $drivers <= 1 && !$spare_driver && $name ni $new_nets} {
+    lappend dropped $name
+  } elseif {$drivers != 1 || $loads == 0} {
     lappend faults "net $name has $drivers drivers and $loads loads"
   }
 }
@@ -583,6 +593,7 @@ puts "eco: cells added [dict get $cell_changes added], removed [dict get $cell_c
   moved [dict get $cell_changes moved], resized [dict get $cell_changes resized]"
 puts "eco: fill left as placed, $fill_count filler cells, since no cell moves"
 puts "eco: new nets [llength $new_nets]: [join $new_nets]"
+puts "eco: nets left without loads by dropped logic [llength $dropped]: [join $dropped]"
 puts "eco: nets rerouted [llength $rerouted]: [join $rerouted]"
 puts "eco: nets with changed wires [dict size $changed_nets]"
 puts "eco: neighbours moved by the router [llength $neighbours]: [join $neighbours]"

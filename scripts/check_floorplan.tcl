@@ -257,11 +257,17 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Spare flip-flops are on no chain, so the chains must hold every other one.
+# A free spare flip-flop, whose scan input is still on its group's tie net,
+# is on no chain, so the chains must hold every other one.
+proc free_spare {inst} {
+  set net [[$inst findITerm SI] getNet]
+  expr {[string match spare_* [$inst getName]] && $net ne "NULL" && [string match spare_*_low [$net getName]]}
+}
+
 check chains {
   set flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![free_spare $inst]} {
       incr flops
     }
   }
@@ -315,7 +321,7 @@ check chains {
     incr stitched $length
   }
   if {$stitched != $flops} {
-    error "the chains hold $stitched of $flops scan flip-flops other than spares"
+    error "the chains hold $stitched of $flops scan flip-flops other than free spares"
   }
   format "16 chains hold all %d scan flip-flops, %d to %d each, parities as recorded" $flops [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]
 }

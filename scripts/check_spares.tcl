@@ -22,6 +22,26 @@ proc manhattan {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
+# a spare is in use, as the metal-only stage decides it, once an input other
+# than the clock leaves its tie net or an output is connected
+proc wired {inst tie_net} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getName] ne "CLK" && $net ne $tie_net} {
+        return 1
+      }
+    } elseif {$net ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # plan from the settings
 set planned_groups [expr {$spare_columns * $spare_rows}]
 set group_plan [list [list tie $spare_tie_cell]]
@@ -52,6 +72,9 @@ set groups [dict create]
 set spare_insts {}
 set in_use 0
 set kind_centres [dict create]
+set free_centres [dict create]
+set free_count 0
+set unmarked 0
 set unit_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -79,18 +102,24 @@ foreach inst [$block getInsts] {
   }
   if {$kind eq "tie"} {
     incr tie_count
-  } elseif {[set function [odb::dbStringProperty_find $inst eco_function]] ne "NULL"} {
-    # taken by a metal-only change, so no longer free
-    incr spare_count
+    continue
+  }
+  incr spare_count
+  dict lappend kind_centres $kind [list $name [centre $box]]
+  if {[set function [odb::dbStringProperty_find $inst eco_function]] ne "NULL"} {
     incr in_use
     puts "spares.in_use: $name as [$function getValue]"
+    continue
+  }
+  lappend spare_insts [list $inst $group $kind]
+  if {[wired $inst [$block findNet ${group}_low]]} {
+    incr unmarked
   } else {
-    incr spare_count
-    lappend spare_insts [list $inst $group $kind]
-    dict lappend kind_centres $kind [centre $box]
+    incr free_count
+    dict lappend free_centres $kind [list $name [centre $box]]
   }
 }
-puts "spares.free: [llength $spare_insts] free, $in_use taken by metal-only changes"
+puts "spares.free: $free_count free, $in_use taken by metal-only changes, $unmarked wired but not marked as taken"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set spare_area [expr {$spare_area / $dbu / $dbu}]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -201,20 +230,24 @@ proc clock_port {iterm} {
   return ""
 }
 
-# spare inputs
-# Every input is held by its own group's tie net, and the flip-flop's clock
-# is on the tree of the clock port.
+# pins of the spares that no change has taken
+# Every input is held by its own group's tie net, the flip-flop's clock is on
+# the tree of the clock port, and every output is open.
 set clocked 0
 foreach entry $spare_insts {
   lassign $entry inst group kind
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+    if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
     set pin [$inst getName]/[$mterm getName]
     set net [$iterm getNet]
-    if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+    if {[$mterm getIoType] ne "INPUT"} {
+      if {$net ne "NULL"} {
+        fault "$pin drives [$net getName], but no change has taken [$inst getName]"
+      }
+    } elseif {$kind eq "flop" && [$mterm getName] eq "CLK"} {
       if {$net eq "NULL"} {
         fault "$pin is unconnected, not on the $spare_clock_port tree"
       } elseif {[clock_port $iterm] ne $spare_clock_port} {
@@ -282,8 +315,10 @@ if {[llength $fanouts] == 0} {
   puts "spares.tie_distance: [microns $tie_distance] um at most, $tie_worst"
 }
 
-# distance from each unit's cells to the nearest spare of each kind
-# Distances are Manhattan, centre to centre.
+# distance from each unit's cells to the spares of each kind
+# Distances are Manhattan, centre to centre. The bound holds for the plan, so
+# it is measured to the nearest spare whether a change has taken it or not.
+# The nearest free spare and the second nearest spare are figures only.
 set bound [ord::microns_to_dbu $spare_distance_bound]
 set measured {}
 foreach kind $kinds {
@@ -293,6 +328,32 @@ foreach kind $kinds {
     fault "no spare $kind in the layout"
   }
 }
+
+# nearest and second nearest spare of a list, each as distance and name
+proc nearest_two {position spares} {
+  set first {-1 {}}
+  set second {-1 {}}
+  foreach spare $spares {
+    lassign $spare name place
+    set distance [manhattan $position $place]
+    if {[lindex $first 0] < 0 || $distance < [lindex $first 0]} {
+      set second $first
+      set first [list $distance $name]
+    } elseif {[lindex $second 0] < 0 || $distance < [lindex $second 0]} {
+      set second [list $distance $name]
+    }
+  }
+  list $first $second
+}
+
+proc figure {worst} {
+  lassign $worst distance spare cell
+  if {$distance < 0} {
+    return none
+  }
+  return "[microns $distance] um, at $cell, to $spare"
+}
+
 foreach unit $units {
   if {![dict exists $unit_cells $unit]} {
     fault "no cells of $unit"
@@ -300,41 +361,45 @@ foreach unit $units {
     continue
   }
   set cells [dict get $unit_cells $unit]
-  set unit_worst 0
-  set unit_worst_kind ""
+  set unit_worst [dict create nearest {-1 {}} free {-1 {}} second {-1 {}}]
   foreach kind $measured {
     set spares [dict get $kind_centres $kind]
-    set worst -1
-    set worst_cell ""
+    set free [expr {[dict exists $free_centres $kind] ? [dict get $free_centres $kind] : {}}]
+    set worst [dict create nearest {-1} free {-1} second {-1}]
     foreach cell $cells {
       lassign $cell name position
-      set nearest -1
-      foreach spare $spares {
-        set distance [manhattan $position $spare]
-        if {$nearest < 0 || $distance < $nearest} {
-          set nearest $distance
+      lassign [nearest_two $position $spares] nearest second
+      set nearest_free [lindex [nearest_two $position $free] 0]
+      foreach {measure found} [list nearest $nearest free $nearest_free second $second] {
+        if {[lindex $found 0] > [lindex [dict get $worst $measure] 0]} {
+          dict set worst $measure [list {*}$found $name]
         }
       }
-      if {$nearest > $worst} {
-        set worst $nearest
-        set worst_cell $name
+    }
+    lassign [dict get $worst nearest] distance spare cell
+    set verdict [expr {$distance > $bound ? "over" : "within"}]
+    puts "spares.distance $unit $kind: [microns $distance] um, $verdict $spare_distance_bound um, at $cell, to $spare"
+    puts "spares.free_distance $unit $kind: [figure [dict get $worst free]]"
+    puts "spares.second_distance $unit $kind: [figure [dict get $worst second]]"
+    if {$distance > $bound} {
+      fault "$unit: $cell is [microns $distance] um from the nearest spare $kind, $spare, over $spare_distance_bound um"
+    }
+    dict for {measure found} $worst {
+      if {[lindex $found 0] > [lindex [dict get $unit_worst $measure] 0]} {
+        dict set unit_worst $measure [list [lindex $found 0] $kind]
       }
     }
-    set verdict [expr {$worst > $bound ? "over" : "within"}]
-    puts "spares.distance $unit $kind: [microns $worst] um, $verdict $spare_distance_bound um, at $worst_cell"
-    if {$worst > $bound} {
-      fault "$worst_cell is [microns $worst] um from the nearest spare $kind, over $spare_distance_bound um"
-    }
-    if {$worst > $unit_worst} {
-      set unit_worst $worst
-      set unit_worst_kind $kind
-    }
   }
-  if {$unit_worst_kind eq ""} {
+  if {[llength $measured] == 0} {
     puts "spares.unit $unit: [llength $cells] cells, no spares to measure"
-  } else {
-    puts "spares.unit $unit: [llength $cells] cells, worst [microns $unit_worst] um ($unit_worst_kind), bound $spare_distance_bound um"
+    continue
   }
+  set summary {}
+  foreach {measure label} {nearest nearest free "nearest free" second "second nearest"} {
+    lassign [dict get $unit_worst $measure] distance kind
+    lappend summary [expr {$distance < 0 ? "$label none" : "$label [microns $distance] um ($kind)"}]
+  }
+  puts "spares.unit $unit: [llength $cells] cells, worst [join $summary {, }], bound $spare_distance_bound um"
 }
 
 # verdict

@@ -48,16 +48,20 @@ def read_table(table):
 
 
 def scan_flops(netlist):
-    count = 0
+    # A free spare flip-flop, whose scan input is still on its group's tie
+    # net, is on no chain.
     try:
         with open(netlist) as text:
-            for line in text:
-                # spare flip-flops are on no chain
-                match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
-                if match and not match.group(1).startswith("spare_"):
-                    count += 1
+            content = text.read()
     except OSError as error:
         fail(str(error))
+    count = 0
+    for match in re.finditer(r"^\s*SDFH\w+\s+(\S+)\s*\((.*?)\);", content, re.M | re.S):
+        name, pins = match.groups()
+        scan_in = re.search(r"\.SI\(\s*(\S+?)\s*\)", pins)
+        if name.startswith("spare_") and scan_in and re.fullmatch(r"spare_\d+_\d+_low", scan_in.group(1)):
+            continue
+        count += 1
     return count
 
 
@@ -71,7 +75,7 @@ def main():
     flops = scan_flops(netlist)
     total = sum(row["length"] for row in chains)
     if flops != total:
-        fail(f"the chains hold {total} flip-flops, {netlist} has {flops} scan flip-flops other than spares")
+        fail(f"the chains hold {total} flip-flops, {netlist} has {flops} scan flip-flops other than free spares")
 
     lengths = ", ".join(str(row["length"]) for row in chains)
     parities = ", ".join(f"1'b{row['parity']}" for row in chains)

@@ -1,0 +1,2 @@
+# breaks: an input taken off its net is left unconnected
+disconnect _30943_ B1

@@ -1,0 +1,2 @@
+# breaks: a declared net is never connected
+net eco_case_unused
