@@ -25,3 +25,10 @@ set hold_delay_cells {
   {HB3xp67_ASAP7_75t_R 27}
   {HB4xp67_ASAP7_75t_R 35}
 }
+
+# spare cells
+# The grade has about two points of utilization to spare under revision B's
+# ceiling, so it takes twice revision B's groups, on an 8 by 8 grid of about
+# 23.6 by 10.6 um, which brings every logic cell within 25 um of each kind.
+set spare_rows 8
+set spare_distance_bound 25
