@@ -5,11 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time by reading the plan against the
 requirements. After both revisions had passed sign-off, the constraints, the
 flow scripts and the run records were read once more. The 1 GHz grade's
-section of the specification, its constraints, its flow settings and its
-first run records were reviewed by a reader who had no part in them, by
-working its budgets and rules through at 1.0 ns. Each finding is listed with the case that fails, its
-severity, the fix or the reason for none, and the test or run that covers
-it. Bench runs are named by their plusargs (``+test=NAME``).
+section of the specification, its constraints, its flow settings and its first
+run records were reviewed by a reader who had no part in them, by working its
+budgets and rules through at 1.0 ns. The spare cells, the metal-only stage and
+its trial were read in the same way, against the requirements, by a reader who
+had no part in them, before the release run. Each finding is listed with the
+case that fails, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 First review
 ------------
@@ -256,3 +258,128 @@ Review of the 1 GHz grade
      - The specification, the interface and the integration notes state the
        grade's own figures.
      - documents
+
+Review of the spare cells and the metal-only stage
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - A change of function that drops a register's old input cone leaves
+       the old net with a driver and no load, and the metal-only stage
+       refused every such patch, so most real changes could not pass.
+     - serious
+     - A net of the base that a change leaves without loads is accepted and
+       reported as dropped logic. Its cells stay in place.
+     - ``good_dropped.patch`` in ``make eco-patch-cases``
+   * - R5-2
+     - A spare flip-flop joined to chain 0, as the specification allows,
+       made the floorplan check and the shift simulation's chain table fail,
+       since both left every spare out of the count.
+     - serious
+     - Only a free spare flip-flop, whose scan input is still on its tie
+       net, is left out of the count.
+     - a layout with a spare on chain 0 passes the floorplan check; the
+       chain checks of revision B and the trial
+   * - R5-3
+     - The spare check held the distance bound over free spares only, so a
+       change that took the spare flip-flop near the issue control failed
+       the check at 32.0 um.
+     - serious
+     - The bound is held over every spare of the plan. The distance to the
+       nearest free spare is given as a figure.
+     - ``make spare-check`` on the trial, which has taken a spare
+   * - R5-4
+     - The stage's notes called the trial signed off while only its frozen,
+       routing and slack checks had run.
+     - serious
+     - The whole sign-off was run on the trial and recorded.
+     - ``make signoff-eco-trial``; record *Metal-only ECO trial on revision
+       B*
+   * - R5-5
+     - Revision B's first sign-off with spares failed its record check (the
+       cell area had grown) and its decks (the GDS predated the layout), and
+       no document said so.
+     - serious
+     - The decks were run again on the new GDS and passed, and the record
+       says what failed. The release run writes the new figures.
+     - record *Spare cells in revision B and the 1 GHz grade*; release 1.2
+   * - R5-6
+     - Revision B ends at 55.47%, 0.03 point under the floorplan check's
+       ceiling. A rebuild that adds some 30 hold cells would fail it.
+     - serious (as raised)
+     - None beyond the sizing. The spares take what the band leaves, the
+       flow gives the same layout on every run, and a rebuild that grows is
+       stopped by the floorplan check and the utilization goal. The
+       specification states the margin and the reason for the count.
+     - floorplan check and sign-off goals of every revision B run
+   * - R5-7
+     - A change that needs two flip-flops near the issue control finds the
+       second 32.2 um away, beyond the stated bound, and the specification
+       said nothing of a second spare of a kind.
+     - minor
+     - The spare check gives the second nearest spare of each kind as a
+       figure, and the specification states it.
+     - ``make spare-check``
+   * - R5-8
+     - The specification did not say how a spare flip-flop gets a reset or
+       serves the ring domain. ``SDFHx1`` has no reset pin.
+     - minor
+     - The specification gives both.
+     - document
+   * - R5-9
+     - The stage's notes told a real change to copy the trial's
+       ``[frozen]`` table, whose ``logic`` and ``clock_tree`` items any
+       change of function would fail.
+     - minor
+     - The notes keep base layers, pins, outline, ports and pin order, and
+       drop ``logic``, which equivalence with the new netlist covers, and
+       ``clock_tree`` or list the moved flip-flop under ``except``.
+     - document
+   * - R5-10
+     - The spare list showed a spare taken by a change as tied.
+     - minor
+     - The list uses the stage's own test for a spare in use and gives its
+       function.
+     - spare list of the trial
+   * - R5-11
+     - The spare check's bad case showed only a missing group, never a
+       distance over the bound.
+     - minor
+     - A second case removes the spare flip-flops near the issue control
+       and must fail with a distance fault.
+     - ``make spare-check-case``
+   * - R5-12
+     - The specification said that revision A is superseded in the top,
+       while both revisions are delivered until the chip floorplan review.
+     - minor
+     - It says that revision A carries no spares, so a late change of it
+       needs new base layers.
+     - document
+   * - R5-13
+     - The integration notes said that a metal-only change routes on M2 to
+       M7, while every new pin connection changes M1 and V1.
+     - minor
+     - They say M1 to M7.
+     - the trial's stage report
+   * - R5-14
+     - Two patches whose names share a first word shared a build folder
+       and a sign-off name.
+     - minor
+     - The folder is named after the whole patch name.
+     - ``make -n eco-metal`` with two names
+   * - R5-15
+     - The spares are 1.4% of revision B's cells and the grade, with two
+       points of utilization to spare, had the same plan. Nothing tied a
+       change's base to the layout that was handed off.
+     - minor
+     - The grade carries 64 groups, 3.2% of its cells. The trial's sign-off
+       target holds revision B's final database to the hand-off manifest.
+     - ``make spare-check GRADE=1GHZ``; ``make eco-base-check``

@@ -411,8 +411,9 @@ allocator and closed-wave table between the north band and the macro row.
 The first placements did not need regions to keep that order. The placer
 spreads the logic over the whole band above the macro row and into the
 channels, the port paths keep more than 300 ps of slack at SS (60 to 110 ps
-in the 1 GHz grade), and the global route has no overflow, so the placement
-is left free.
+in the 1 GHz grade), and the global route leaves at most a few gcell
+edges, by one track each, over the capacity that the layer adjustment
+leaves, all with free tracks, so the placement is left free.
 
 Port budgets
 ------------
@@ -601,3 +602,142 @@ before the next, so that few scan links join two gated branches of the
 clock tree. Revisions A and B keep their chains, which revision B's frozen
 netlist fixes.
 
+
+Spare cells
+-----------
+
+Revision B and the 1 GHz grade can each go into the top. Once their base
+layers (cells, diffusion, poly, implants and fill) are fixed, a late change
+of function can only be made in metal, so both carry spare cells in their
+base layers. Revision A carries none, so a late change of revision A needs
+new base layers.
+
+Spares stand in groups, and every group holds the same mix, so that a change
+finds each function wherever it needs one. The cells are the kit's smallest
+of each function outside the ``xp`` and ``x1p`` sizes, which the kit's flow
+bars to ease congestion, in the low-Vt flavor that synthesis maps to, so
+that a spare is as fast as the logic it joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+     - reason
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - the gates of most logic fixes, three each so that a small cone fits
+       in one group
+   * - inverter
+     - ``INVx1``
+     - 3
+     - polarity, and XNOR from XOR
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - a repeater for a longer net
+   * - AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - a term without an extra inverter
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - a gated term or a select in one cell; ``AOI22x1`` with an inverter is
+       a 2:1 mux, since the kit has no mux cell outside the barred sizes
+   * - XOR
+     - ``XOR2x1``
+     - 1
+     - a compare or a parity bit
+   * - flip-flop
+     - ``SDFHx1``
+     - 1
+     - the design's own register type, for a state bit or a retimed signal
+   * - tie
+     - ``TIELOx1``
+     - 1
+     - holds every input of the group
+
+A group holds 17 spares and its tie cell, 6.91 um of cells in two adjacent
+rows (about 3.5 x 0.54 um), or 1.87 um\ :sup:`2`. The groups stand near the
+centres of the cells of a grid over the core, each at the nearest place that
+two adjacent rows leave free of taps and of other groups. A centre that
+falls on a macro moves to the nearest free rows, in a channel or just above
+the macro row, where logic stands too. A logic cell is then within half the
+grid's pitch in x plus half in y of a group, which with the group's own
+extent sets the distance bound, counted from cell centre to cell centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision B
+     - 1 GHz grade
+   * - grid
+     - 8 x 4, 23.6 x 21.2 um
+     - 8 x 8, 23.6 x 10.6 um
+   * - groups
+     - 32
+     - 64
+   * - spares and tie cells
+     - 544 and 32
+     - 1,088 and 64
+   * - area
+     - 59.7 um\ :sup:`2`
+     - 119.4 um\ :sup:`2`
+   * - share of the standard cells, taps and fill left out
+     - 1.4%
+     - 3.2%
+   * - distance bound, each kind
+     - 30 um
+     - 25 um
+
+The count is set by each layout's utilization. Revision B's routed area
+without spares measured 8,767 to 8,833 um\ :sup:`2`, the higher figure
+where the routed hold repair ran, and the floorplan check's ceiling of 55.5%
+is 8,893 um\ :sup:`2` of its frozen outline. That leaves about
+60 um\ :sup:`2`, which 32 groups fill, so revision B carries fewer spares
+than the few percent of cells that is usual. The grade has about two points
+of utilization to spare, so it carries twice as many groups on a grid twice
+as fine, a little over 3% of its cells.
+
+The spare check holds the width selector, the allocator, the issue control
+and the ring bridge to the bound for every kind, on each final layout,
+counting spares that a change has already taken, since the bound is a
+property of the placement. It also gives, as figures, the distance to the
+nearest spare still free and to the second nearest of each kind. A kind
+with one cell a group has its second spare one group further on, up to
+32.6 um from a listed unit in revision B and 22.3 um in the grade.
+
+Every spare input is on its group's tie cell, 35 inputs on one
+``TIELOx1``, all within 3.3 um of it in the group's own two rows. The outputs
+are left open. With every input low each gate's output is fixed, so a spare
+draws only leakage.
+
+The flip-flop's clock pin is on the core clock tree, as a leaf of the
+ungated clock, so that a change that uses it finds a clocked register with
+the tree's skew. Its ``D``, ``SE`` and ``SI`` are tied low and its ``QN`` is
+open. It is on no scan chain, because revision B's chains are frozen with
+its netlist, so the chains, their limit of 1,100 flip-flops and the scan
+shift simulation are unchanged. The spare flip-flops add 32 sinks (64 in the
+grade) to a tree of about 8,750, and their clock pins toggle every cycle.
+``SDFHx1`` has no reset pin, and the design resets its registers
+synchronously through their data input, so a change that needs a reset
+register builds the reset term from a spare gate on its domain's
+synchronized reset.
+
+A change that uses a spare flip-flop connects ``D``, moves ``CLK`` to a gated
+leaf if the register it replaces is gated, or to the ``ring_clk`` tree for a
+register of the ring domain, and, for the register to be tested, connects
+``SE`` to the scan enable and ``SI`` and ``QN`` into a chain of the same
+clock (chain 15 for the ring domain). That makes the chain one longer, and
+the chain table of the scan shift simulation changes with it.
+
+Spares are created after global placement, before any repair, and locked in
+place. Gates and tie cells are marked so that no repair, tree or ECO step may
+remove or resize them or rewire their tie nets. The flip-flops cannot carry
+that mark, because the tree builder must join their clock pins, so they are
+locked in place only. Each stage of the flow counts the spares by cell and
+stops if any group has lost, changed or moved a cell.
