@@ -335,6 +335,76 @@ that decided something follow the table.
      - 0
      - 8,381
      - release_1_1
+   * - revision B, 40 spare groups
+     - after 7e412f4
+     - routed
+     - +151.3
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 8,915
+     - spare_cells
+   * - revision B, 32 spare groups
+     - 169161e
+     - routed
+     - +168.6
+     - 0
+     - +9.3
+     - 5
+     - 0
+     - 8,888
+     - spare_cells
+   * - 1 GHz grade, 40 spare groups
+     - after 7e412f4
+     - routed
+     - +65.4
+     - 0
+     - +5.2
+     - 
+     - 0
+     - 8,510
+     - spare_cells
+   * - 1 GHz grade, 32 spare groups
+     - 169161e
+     - routed
+     - +60.3
+     - 0
+     - +9.5
+     - 2
+     - 0
+     - 8,570
+     - spare_cells
+   * - revision B with spares, sign-off
+     - after f8331ca
+     - sign-off
+     - +171.3
+     - 0
+     - +8.5
+     - 5
+     - 0
+     - 8,821
+     - spare_cells
+   * - 1 GHz grade, 64 spare groups
+     - c76380f
+     - sign-off
+     - +57.4
+     - 0
+     - +9.1
+     - 7
+     - 0
+     - 8,515
+     - spare_cells
+   * - metal-only trial on revision B
+     - after f8331ca
+     - sign-off
+     - +173.5
+     - 0
+     - +8.5
+     - 
+     - 0
+     - 8,821
+     - eco_trial
 
 .. toctree::
 
@@ -354,3 +424,5 @@ that decided something follow the table.
    grade_closure
    grade_signoff
    release_1_1
+   spare_cells
+   eco_trial

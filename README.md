@@ -8,13 +8,16 @@ quads. It is one flat hardened block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C),
 delivered in two revisions: revision A, and revision B, which gives up a
 9.18 um strip along the south edge. A 1 GHz grade of the same RTL and
 testbench is closed at 1.0 ns in revision B's outline with revision B's pins,
-so that it can take revision B's place in the top. The specification,
-interface, design review and integration notes are in `doc/`.
+so that it can take revision B's place in the top. Revision B and the grade
+carry spare cells in their base layers, and a metal-only ECO stage
+(`flow/eco_metal.tcl`, `eco/`) uses them for a late change. The
+specification, interface, design review and integration notes are in `doc/`.
 
 ![routed block, cells and macros](doc/wdu_layout.png)
 
 Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
-[doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png).
+[doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Both mark the spare
+cells in green.
 
 ## Release 1.1
 
@@ -35,6 +38,21 @@ a first look and eight closure runs (records `runs/grade_first_look.rst`,
 `runs/grade_closure.rst` and `runs/grade_signoff.rst`). Open: nothing fails
 and `signoff/pending` is empty. The known weaknesses below stand, and
 figures that rest on the SRAM macros' typical-only view are estimates.
+
+## Since release 1.1
+
+Revision B carries 32 groups of 17 spare cells (544 spares, 1.4% of its
+cells, 59.7 um2) and the grade 64 groups (1,088 spares, 3.2%), placed by
+the stage `3_spares` after global placement, locked, and counted at every
+later stage (specification, *Spare cells*). Revision A has none, and its
+final DEF and netlist came out byte for byte equal to release 1.1's. The
+metal-only stage was tried on revision B with a patch that takes one spare
+buffer into a long net and keeps the function. The trial layout is not
+released. Before the release run, revision B, the grade and the trial were
+each signed off whole: every check passed but `record`, whose figures the
+release run writes again, and revision B's decks, which passed once its GDS
+was written again (records `runs/spare_cells.rst` and `runs/eco_trial.rst`).
+The table below still gives release 1.1's figures.
 
 ## Targets and results
 
@@ -138,8 +156,18 @@ and left alone:
 - Revision A's final layout has logic that its repairs rebuilt (proved equal
   to the RTL), so revision B's frozen start is revision A's stitched layout,
   not its final one.
-- Revision B's utilization (54.72%) lies 0.22 points above the lower bound
-  of the floorplan check.
+- Revision B's utilization with its spares is 55.47%, 0.03 point under the
+  floorplan check's ceiling. Its spares take what that ceiling leaves, so
+  they are 1.4% of its cells, fewer than the usual few percent, and a
+  rebuild that added some 30 hold cells would fail the check.
+- A kind with one spare a group has its second spare up to 32.6 um from a
+  listed unit in revision B, beyond the 30 um bound that holds for the
+  nearest.
+- The metal-only stage holds no other net's wires while it routes; it
+  reports any neighbour that the router moves, and none moved in the trial.
+  Its retry after a pin without an access point has not been exercised, and
+  a patch names cells of one layout, so it is written again whenever that
+  layout is placed again.
 - Revision A's setup slack fell from +242.9 to +152.6 ps with the enable
   tree, because the new placement put three hold buffers on the
   `desc_ready` input's path (`runs/scan_enable.rst`).
@@ -167,7 +195,13 @@ four-state reset simulation and the hand-off pin check's own cases.
 runs the whole sign-off, the project's own checks (`make own-checks`), the
 scan enable report and the hand-off folder, for revision A, then for
 revision B (`make signoff-revb`, or any stage with `REVISION=B`), then for
-the 1 GHz grade (`make signoff-1ghz`, or any stage with `GRADE=1GHZ`). `make
+the 1 GHz grade (`make signoff-1ghz`, or any stage with `GRADE=1GHZ`), and
+last for the metal-only trial on revision B (`make signoff-eco-trial`),
+which also holds its base to the hand-off, runs the spare check and applies
+the bad patches of `tests/cases/eco/`, each of which must be refused. `make
+eco-metal ECO_PATCH=eco/NAME.patch` applies a patch to revision B (or, with
+`GRADE=1GHZ`, to the grade) in `build/wdu_revb_eco_NAME`, and `make
+spare-check` measures the spares of a final layout. `make
 handoff` builds a revision's hand-off folder on its own; its contents are
 listed in the integration notes. `make bench-slots10` runs the bench at
 `WAVE_SLOTS` = 10, which the bench itself cannot set.
@@ -189,6 +223,7 @@ is not part of the repository.
 | `tb/` | the self-checking testbench and the reference model |
 | `tests/` | scan shift and four-state reset benches, and the project's own check cases |
 | `constraints/` | one SDC per mode |
+| `eco/` | metal-only patches and the notes on writing one |
 | `flow/` | one Tcl script per stage, settings, the pin file |
 | `scripts/` | the pin-file generator, the project's own checks and the hand-off scripts |
 | `tools/` | the tool-specific make include and scripts |
