@@ -13,9 +13,10 @@ driver stays on the old net.
 ``make signoff-eco-trial`` builds revision B's base if it is missing,
 applies the patch in ``build/wdu_revb_eco_trial``, writes the GDS and the
 views, and runs the whole sign-off with ``signoff/wdu_revb_eco_trial.toml``,
-whose ``[frozen]`` start is revision B's final layout. The table is that of
-the run at commit f8331ca with the stage's later fixes in the tree (before
-commit afe4da4), on revision B's layout of the same run.
+whose ``[frozen]`` start is revision B's final layout. The figures below
+are those of the release 1.2 run at commit 7b294e7, which gave the same
+stage report and sign-off figures as the first whole run, made at commit
+f8331ca with the stage's later fixes in the tree.
 
 Stage report
 ------------
@@ -38,8 +39,9 @@ any change.
 Sign-off
 --------
 
-The sign-off gave 29 passed and failed only ``record``, since the trial had
-no row in ``runs/signoff.csv`` yet; the release run writes it. ``frozen``
+The first whole sign-off gave 29 passed and failed only ``record``, since
+the trial had no row in ``runs/signoff.csv`` yet. The release run, which
+wrote that row, gave SIGNOFF PASS with 29 passed and 5 not applicable. ``frozen``
 held the base layers (every cell, fill included, at its place), the pins,
 the outline, the logic, the ports, the pin order and the clock tree, and
 found no change on V5, M6, V6 and M7, with the figures cells_added,
@@ -85,6 +87,23 @@ found. The moved loads lost 35 ps of setup to the buffer and kept over
 The pin comparison with revision A, the spare check (543 spares free, one
 taken), the scan shift simulation through all 16 chains and the four-state
 reset simulation of the trial's netlist passed.
+
+Bad patches
+-----------
+
+``make eco-patch-cases REVISION=B`` applies the patches of
+``tests/cases/eco/`` to revision B's layout. Each of the eleven bad ones
+breaks one rule, and the stage refused each with that rule's message before
+anything was routed: a statement outside the five (a resize), ``use`` of a
+logic cell and of a tie cell, a spare's pin named before ``use``, a spare
+taken twice, a connection to a tie net, a connection of a pin that is
+already on a net, an input left open, a taken spare with an open pin, a
+declared net never used and a net with two drivers. The good case makes a
+spare AND the new next state of ``u_issue.address_half``, which leaves the
+register's old input net ``_27096_`` without loads. The stage accepted it,
+reported that net as dropped logic, and routed it with no violation. The
+target itself was seen to fail once, with a good case listed as bad, a
+wrong message and a bad case listed as good, each reported.
 
 Not covered
 -----------

@@ -405,6 +405,46 @@ that decided something follow the table.
      - 0
      - 8,821
      - eco_trial
+   * - release 1.2, revision A
+     - 7b294e7
+     - sign-off
+     - +152.6
+     - 0
+     - +7.3
+     - 14
+     - 0
+     - 8,680
+     - release_1_2
+   * - release 1.2, revision B
+     - 7b294e7
+     - sign-off
+     - +171.3
+     - 0
+     - +8.5
+     - 5
+     - 0
+     - 8,821
+     - release_1_2
+   * - release 1.2, 1 GHz grade
+     - 7b294e7
+     - sign-off
+     - +57.4
+     - 0
+     - +9.1
+     - 7
+     - 0
+     - 8,515
+     - release_1_2
+   * - release 1.2, metal-only trial on revision B
+     - 7b294e7
+     - sign-off
+     - +173.5
+     - 0
+     - +8.5
+     - 
+     - 0
+     - 8,821
+     - release_1_2
 
 .. toctree::
 
@@ -426,3 +466,4 @@ that decided something follow the table.
    release_1_1
    spare_cells
    eco_trial
+   release_1_2

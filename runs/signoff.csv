@@ -20,33 +20,50 @@ wdu_1ghz,bench_close_latency_cycles,13
 wdu_1ghz,bench_cycles,7139
 wdu_1ghz,bench_lane_quads_per_cycle,2
 wdu_1ghz,bench_quads_per_cycle,2
-wdu_1ghz,cell_area_um2,5571.97
+wdu_1ghz,cell_area_um2,5706.01
 wdu_1ghz,core_area_um2,16023.4
 wdu_1ghz,die_area_um2,17224.8
 wdu_1ghz,excepted_endpoints,268
 wdu_1ghz,exceptions,41
-wdu_1ghz,hold_slack_ns,0.008882
+wdu_1ghz,hold_slack_ns,0.009148
 wdu_1ghz,max_delays_ns,1
 wdu_1ghz,period_ns,1
-wdu_1ghz,power_mw,33.7299
-wdu_1ghz,setup_slack_ns,0.058844
+wdu_1ghz,power_mw,33.9472
+wdu_1ghz,setup_slack_ns,0.057429
 wdu_1ghz,synth_cells,27078
 wdu_1ghz,timed_endpoints,46918
-wdu_1ghz,wire_length_um,340263
+wdu_1ghz,wire_length_um,340137
 wdu_revb,bench_close_latency_cycles,13
 wdu_revb,bench_cycles,7105
 wdu_revb,bench_lane_quads_per_cycle,2
 wdu_revb,bench_quads_per_cycle,2
-wdu_revb,cell_area_um2,5890.77
+wdu_revb,cell_area_um2,6011.68
 wdu_revb,core_area_um2,16023.4
 wdu_revb,die_area_um2,17224.8
 wdu_revb,excepted_endpoints,268
 wdu_revb,exceptions,41
-wdu_revb,hold_slack_ns,0.005643
+wdu_revb,hold_slack_ns,0.008466
 wdu_revb,max_delays_ns,1.176
 wdu_revb,period_ns,1.176
-wdu_revb,power_mw,31.9976
-wdu_revb,setup_slack_ns,0.177553
+wdu_revb,power_mw,32.1686
+wdu_revb,setup_slack_ns,0.171312
 wdu_revb,synth_cells,27156
 wdu_revb,timed_endpoints,46918
-wdu_revb,wire_length_um,345544
+wdu_revb,wire_length_um,347707
+wdu_revb_eco_trial,bench_close_latency_cycles,13
+wdu_revb_eco_trial,bench_cycles,7105
+wdu_revb_eco_trial,bench_lane_quads_per_cycle,2
+wdu_revb_eco_trial,bench_quads_per_cycle,2
+wdu_revb_eco_trial,cell_area_um2,6011.68
+wdu_revb_eco_trial,core_area_um2,16023.4
+wdu_revb_eco_trial,die_area_um2,17224.8
+wdu_revb_eco_trial,excepted_endpoints,268
+wdu_revb_eco_trial,exceptions,41
+wdu_revb_eco_trial,hold_slack_ns,0.008466
+wdu_revb_eco_trial,max_delays_ns,1.176
+wdu_revb_eco_trial,period_ns,1.176
+wdu_revb_eco_trial,power_mw,32.1688
+wdu_revb_eco_trial,setup_slack_ns,0.173539
+wdu_revb_eco_trial,synth_cells,27156
+wdu_revb_eco_trial,timed_endpoints,46918
+wdu_revb_eco_trial,wire_length_um,347726

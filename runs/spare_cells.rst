@@ -158,6 +158,13 @@ on those input paths changed with them. The other classes moved by up to
 keeps 70 ps. No spare is on a timed path, since their inputs are tied and
 their outputs open.
 
+The clock trees were built anew on the new placements, with the spare
+flip-flops among their sinks. Revision B's ``clk`` insertion at SS rose from
+235.5 to 262.7 ps and its skew fell from 23.7 to 15.8 ps; the grade's
+insertion went from 234.4 to 254.7 ps and its skew from 26.2 to 20.6 ps
+(``make skew`` in the release runs of 1.1 and 1.2). The integration notes
+give the new figures, since the top balances its tree to them.
+
 Each stage's report counted 576 spare and tie cells in 32 groups in
 revision B, and 1,152 in 64 groups in the grade, from ``3_spares`` to
 ``final``. The spare check measured:
@@ -183,6 +190,19 @@ revision B, and 1,152 in 64 groups in the grade, from ``3_spares`` to
    * - inputs on a tie cell, farthest input
      - 35, 3.2 um
      - 35, 3.2 um
+
+The spare check was seen to fail on two bad layouts, each a copy of
+revision B's final layout (``make spare-check-case REVISION=B``). Without
+group ``spare_3_2`` it failed with 13 faults, among them::
+
+   spares.fault: group spare_3_2 is missing
+   spare check: FAIL, 13 faults
+
+Without the one spare flip-flop within 30 um of the issue control's
+``desc_data`` registers it failed on the distance::
+
+   spares.fault: u_issue: u_issue.desc_data\[89\]$_DFFE_PP_ is 32.24 um from the nearest spare flop, spare_4_2_flop_0, over 30 um
+   spare check: FAIL, 3 faults
 
 Sign-off before the release
 ---------------------------

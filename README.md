@@ -19,99 +19,102 @@ Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
 [doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Both mark the spare
 cells in green.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit ec09e01 (tag `release-1.1`). It adds the 1 GHz grade
-(`signoff/wdu_1ghz.toml`) and keeps revisions A and B as released in 1.0.
+Release 1.2 is commit 7b294e7 (tag `release-1.2`). It puts spare cells into
+the base layers of revision B and the 1 GHz grade and adds the metal-only
+ECO stage, and keeps revision A as released in 1.1. Revision B carries 32
+groups of 17 spares (544 spares, 1.4% of its cells, 59.7 um2) and the grade
+64 groups (1,088 spares, 3.2%), placed by the stage `3_spares` after global
+placement, locked, and counted at every later stage (specification, *Spare
+cells*). The metal-only stage was tried on revision B with a patch that
+takes one spare buffer into a long net and keeps the function; the trial is
+signed off but not handed off or released. How a real change uses the
+stage, from the RTL patch and the bench to the metal patch and its sign-off
+configuration, is in [eco/README.rst](eco/README.rst).
+
 Its release run, from a fresh clone with an empty build, passed `make ci`
 (10 passed) and then `make signoff SIGNOFF_FLAGS=--record`, which gave
-SIGNOFF PASS for `wdu`, `wdu_revb` and `wdu_1ghz`, passed every project
-check and wrote the three hand-off folders (record `runs/release_1_1.rst`).
-The figures below come from that run and are in `runs/signoff.csv`.
+SIGNOFF PASS for `wdu`, `wdu_revb`, `wdu_1ghz` and the trial
+`wdu_revb_eco_trial`, passed every project check and wrote the three
+hand-off folders (record `runs/release_1_2.rst`). Revision A's final DEF and
+netlist are byte for byte release 1.1's. The figures below come from that
+run and are in `runs/signoff.csv`.
 
-Release 1.0 was commit c23b246 (tag `release-1.0`), with revisions A and B
-at 850 MHz (record `runs/release_1_0.rst`). Release 1.1 rebuilt both from
-the same RTL and gave the same layouts and figures.
+Release 1.1 was commit ec09e01 (tag `release-1.1`), which added the 1 GHz
+grade without spares (record `runs/release_1_1.rst`). Release 1.0 was commit
+c23b246 (tag `release-1.0`), with revisions A and B at 850 MHz (record
+`runs/release_1_0.rst`).
 
-Closed: all three configurations are signed off. The grade was closed after
-a first look and eight closure runs (records `runs/grade_first_look.rst`,
-`runs/grade_closure.rst` and `runs/grade_signoff.rst`). Open: nothing fails
-and `signoff/pending` is empty. The known weaknesses below stand, and
-figures that rest on the SRAM macros' typical-only view are estimates.
-
-## Since release 1.1
-
-Revision B carries 32 groups of 17 spare cells (544 spares, 1.4% of its
-cells, 59.7 um2) and the grade 64 groups (1,088 spares, 3.2%), placed by
-the stage `3_spares` after global placement, locked, and counted at every
-later stage (specification, *Spare cells*). Revision A has none, and its
-final DEF and netlist came out byte for byte equal to release 1.1's. The
-metal-only stage was tried on revision B with a patch that takes one spare
-buffer into a long net and keeps the function. The trial layout is not
-released. Before the release run, revision B, the grade and the trial were
-each signed off whole: every check passed but `record`, whose figures the
-release run writes again, and revision B's decks, which passed once its GDS
-was written again (records `runs/spare_cells.rst` and `runs/eco_trial.rst`).
-The table below still gives release 1.1's figures.
+Closed: all three configurations and the metal-only trial are signed off.
+The spares and the trial are recorded in `runs/spare_cells.rst` and
+`runs/eco_trial.rst`, and their review in the design review (R5-1 to R5-15).
+Open: nothing fails and `signoff/pending` is empty. The known weaknesses
+below stand, and figures that rest on the SRAM macros' typical-only view are
+estimates.
 
 ## Targets and results
 
-Figures from the release 1.1 run at commit ec09e01. Revisions A and B gave
-the figures of release 1.0, and the grade those of its sign-off at e4b0972.
-The grade's limits are revision B's but for the core period, the longest
-crossing bound and the outline.
+Figures from the release 1.2 run at commit 7b294e7. Revision A gave the
+figures of releases 1.0 and 1.1. The grade's limits are revision B's but
+for the core period, the longest crossing bound and the outline.
 
 | target | limit | revision A | revision B | 1 GHz grade | from |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1.0 GHz (1.000 ns) | setup slack +152.6 ps (func), +948.9 ps (shift) | +177.6 ps, +930.8 ps | +58.8 ps, +801.4 ps | sign-off slack |
-| hold at FF | met in both modes | +7.3 ps | +5.6 ps | +8.9 ps | sign-off slack |
+| core clock, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1.0 GHz (1.000 ns) | setup slack +152.6 ps (func), +948.9 ps (shift) | +171.3 ps, +951.9 ps | +57.4 ps, +818.5 ps | sign-off slack |
+| hold at FF | met in both modes | +7.3 ps | +8.5 ps | +9.1 ps | sign-off slack |
 | ring clock, scan shift | 100 MHz | met in both modes | met | met | sign-off slack |
-| scan enable, shift mode | slew, load and hold limits, 4 ns budget | worst slew 152.0 ps of 320 | 164.6 ps of 320 | 169.3 ps of 320 | sign-off slack and electrical, `make enable-report` |
+| scan enable, shift mode | slew, load and hold limits, 4 ns budget | worst slew 152.0 ps of 320 | 166.8 ps of 320 | 172.8 ps of 320 | sign-off slack and electrical, `make enable-report` |
 | sustained rate in and out | 2.0 quads a cycle | 2.0 and 2.0 | same RTL | 2.0 and 2.0 at 1.0 ns | bench `workload` |
 | closing quad to lane port, no contention | 14 cycles | 13 | same RTL | 13 at 1.0 ns | bench `latency` |
 | synthesized cells | at most 54,000 | 27,156 | revision A's netlist | 27,078 | sign-off size |
 | die area | at most 19,000 um2; the grade 17,225 um2 | 18,999.5 um2 (193.32 x 98.28 um) | 17,224.8 um2 (193.32 x 89.10 um) | 17,224.8 um2, revision B's | sign-off placement |
-| SLVT share | at most 32% of cells | 0.0% (14 cells) | 0.0% (12 cells) | 0.0% (15 cells) | `scripts/check_vt.tcl` |
-| utilization | 49%, 55% after the strip | 49.29% | 54.72% | 52.73% | `scripts/check_floorplan.tcl` |
-| static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.60% (estimate) | 0.87% (estimate) | sign-off ir |
+| SLVT share | at most 32% of cells | 0.0% (14 cells) | 0.0% (18 cells) | 0.0% (17 cells) | `scripts/check_vt.tcl` |
+| utilization | 49%, 55% after the strip | 49.29% | 55.47%, spares included | 53.56%, spares included | `scripts/check_floorplan.tcl` |
+| static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.55% (estimate) | 0.71% (estimate) | sign-off ir |
 | routing layers | signals M1 to M7 | M2 to M7, nothing on M8 or M9 | same | same | sign-off routing, floorplan check |
 | scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation passes | revision A's chains, shift simulation passes | its own 16 chains of 113 to 577, shift simulation passes | floorplan check, `make scan-sim` |
 | north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
 | DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% and 98.2% | same | same at 1.0 ns | sign-off coverage |
 | mutants | 85% and 70% | 90.0% and 100% | same | 86.7% and 100%; 90.0% with the thresholds test also run at 1.176 ns | sign-off mutants |
-| power (not a target) | | 31.7 mW (estimate) | 32.0 mW (estimate) | 33.7 mW (estimate) | sign-off power |
-| clk insertion and skew at SS (not a target) | | 258.0 ps, 23.8 ps | 235.5 ps, 23.7 ps | 234.4 ps, 26.2 ps | `make skew` |
-| hold cells (not a target) | | 6,049 | 5,894 | 2,984, 1,115 of them delay cells | the flow's final report |
+| spare cells (not a target) | | none | 544 and 32 tie cells, every listed unit within 22.3 um of each kind (bound 30 um) | 1,088 and 64 tie cells, within 17.0 um (bound 25 um) | `make spare-check` |
+| power (not a target) | | 31.7 mW (estimate) | 32.2 mW (estimate) | 33.9 mW (estimate) | sign-off power |
+| clk insertion and skew at SS (not a target) | | 258.0 ps, 23.8 ps | 262.7 ps, 15.8 ps | 254.7 ps, 20.6 ps | `make skew` |
+| hold cells (not a target) | | 6,049 | 6,201 | 2,813, 1,176 of them delay cells | the flow's final report |
 
 ## State
 
-Both revisions are signed off. `make signoff SIGNOFF_FLAGS=--record` at
-commit c23b246, and again at ec09e01, gave SIGNOFF PASS for `wdu` (28 checks
-passed, 6 not applicable for the command's own reasons) and for `wdu_revb`
-(29 passed, 5 not applicable),
-whose frozen logic, ports and pins match revision A's stitched layout. Every
+Both revisions are signed off. The release 1.2 run at commit 7b294e7 gave
+SIGNOFF PASS for `wdu` (28 checks passed, 6 not applicable for the
+command's own reasons) and for `wdu_revb` (29 passed, 5 not applicable),
+whose frozen logic, ports and pins match revision A's stitched layout, the
+32 spare flip-flops being the only registers that it lists as added. Every
 project check passed, among them the comparison that finds every north and
-west pin of revision B at revision A's coordinates and the hand-off pin
-check of both revisions. The RTL was frozen at commit 3630451
-(`runs/rtl_freeze.rst`). The block is one level, so flat timing across a
-hierarchy has nothing to judge. The records of earlier runs, from the first
-synthesis to the first sign-off of each revision, are listed in
-`runs/index.rst`.
+west pin of revision B at revision A's coordinates, the spare check and the
+hand-off pin check. Revision A's layout is that of releases 1.0 and 1.1.
+The RTL was frozen at commit 3630451 (`runs/rtl_freeze.rst`). The block is
+one level, so flat timing across a hierarchy has nothing to judge. The
+records of every run that decided something are listed in `runs/index.rst`.
 
-The 1 GHz grade is signed off. `make signoff-1ghz SIGNOFF_FLAGS=--record` at
-commit e4b0972, and the release 1.1 run at ec09e01, gave SIGNOFF PASS for
+The 1 GHz grade is signed off. The same run gave SIGNOFF PASS for
 `wdu_1ghz` (28 checks passed, 6 not applicable for the command's own
 reasons), and every project check of the grade passed: the floorplan and Vt
 checks, the comparison of its north and west pins with revision A's, skew
-and insertion, the scan shift simulation through its own chains, the
-four-state reset simulation of its final netlist, the scan enable report and
-the hand-off pin check. The grade kept
-the RTL, so revisions A and B stand as released. Its flow differs from
-theirs only in `flow/settings_1ghz.tcl`: hold is repaired after the tree
-alone with 50 ps of setup slack kept, the kit's delay cells go before
-register and macro inputs that miss hold where setup allows, and the chains
-run through one clock gate's flip-flops before the next.
+and insertion, the spare check, the scan shift simulation through its own
+chains, the four-state reset simulation of its final netlist, the scan
+enable report and the hand-off pin check. The grade keeps the RTL. Its flow
+differs from revision B's only in `flow/settings_1ghz.tcl`: hold is
+repaired after the tree alone with 50 ps of setup slack kept, the kit's
+delay cells go before register and macro inputs that miss hold where setup
+allows, the chains run through one clock gate's flip-flops before the next,
+and the spare groups stand on a grid twice as fine.
+
+The metal-only trial on revision B is signed off (`wdu_revb_eco_trial`, 29
+passed, 5 not applicable), with its base layers, pins, outline, logic and
+clock tree held to revision B's final layout. Its base is the handed-off
+layout, its stage rerouted 3 nets and moved no other wire, and the stage
+refused each of eleven bad patches (`runs/eco_trial.rst`).
 
 Known weaknesses, found by the mutant check, by the runs and by reasoning,
 and left alone:
@@ -122,17 +125,17 @@ and left alone:
 - Two pieces of the allocator's wave builder handle cases that no legal
   input reaches (slot 1 at position 15 in a double close, slot 1 in the old
   wave of a split beat).
-- About 6,000 hold buffers (6,049 in revision A and 5,894 in revision B at
-  c23b246), most on scan links between flip-flops behind different clock
+- About 6,000 hold buffers (6,049 in revision A and 6,201 in revision B at
+  7b294e7), most on scan links between flip-flops behind different clock
   gates. The grade's chain order and delay cells halve that
   (`runs/grade_closure.rst`), but revision B's chains are frozen with its
   netlist, so both revisions keep their flow.
-- The grade's worst setup path is an intake input that two delay cells pad
-  for hold (191.7 ps at SS), and its +58.8 ps is the thinnest margin of the
-  three configurations. The intake registers need that padding because their
+- The grade's worst setup path is an intake input that two hold cells pad
+  (191.9 ps at SS), and its +57.4 ps is the thinnest margin of the three
+  configurations. The intake registers need that padding because their
   inputs have a minimum delay of 0 against the mean clock arrival.
-- The grade's routed ECO adds about 630 hold buffers and routes about 1,500
-  nets again, probably because routed wires take hold from inputs that
+- The grade's routed ECO adds about 660 hold buffers and routes about 1,500
+  nets again (revision B's, with its spares, 530 and about 2,000), probably because routed wires take hold from inputs that
   passed on the tree stage's estimate.
 - At 1.0 ns the bench's `thresholds` test misses a threshold sender that
   starts a transfer while one is in flight (mutant 14 of the draw), which it
@@ -200,11 +203,12 @@ last for the metal-only trial on revision B (`make signoff-eco-trial`),
 which also holds its base to the hand-off, runs the spare check and applies
 the bad patches of `tests/cases/eco/`, each of which must be refused. `make
 eco-metal ECO_PATCH=eco/NAME.patch` applies a patch to revision B (or, with
-`GRADE=1GHZ`, to the grade) in `build/wdu_revb_eco_NAME`, and `make
-spare-check` measures the spares of a final layout. `make
-handoff` builds a revision's hand-off folder on its own; its contents are
-listed in the integration notes. `make bench-slots10` runs the bench at
-`WAVE_SLOTS` = 10, which the bench itself cannot set.
+`GRADE=1GHZ`, to the grade) in a folder of its own,
+`build/wdu_revb_eco_NAME` (or `build/wdu_1ghz_eco_NAME`), and `make
+spare-check` measures the spares of a final layout. `make handoff` builds a
+revision's hand-off folder on its own; its contents are listed in the
+integration notes. `make bench-slots10` runs the bench at `WAVE_SLOTS` = 10,
+which the bench itself cannot set.
 
 The project needs the installed `signoff` command, which is the sign-off, the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD,
