@@ -16,9 +16,10 @@ SYNTH_DIR ?= build/wdu/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/wdu.v
 SYNTH_SDC ?= constraints/wdu_func.sdc
 SYNTH_VT ?= LVT
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("macros") or []))')
+DESIGN_JSON ?= design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("macros") or []))')
 else
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_CELLS := fakeregfile_128x64
