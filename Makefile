@@ -44,6 +44,30 @@ $(error a metal-only change is built in its own folder, not in $(BUILD))
 endif
 endif
 
+# The late change of width mode 3 (specification, Late change: width mode 3
+# on divergence alone). rtl/ keeps the base function. The changed one is the
+# RTL patch MODE3_RTL_PATCH, applied to a copy in build/mode3/rtl, which is
+# synthesized on its own at each grade's period as the reference of the
+# changed layouts, eco/revb/mode3.patch on revision B and eco/1ghz/mode3.patch
+# on the grade.
+MODE3_RTL_PATCH = eco/mode3_rtl.patch
+MODE3_RTL_DIR = build/mode3/rtl
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(GRADE),1GHZ)
+MODE3_DESIGN = design_1ghz_mode3.json
+MODE3_SYNTH_DIR = build/wdu_1ghz_mode3/synth
+MODE3_CONFIG = signoff/wdu_1ghz_eco_mode3.toml
+BASE_SYNTH_DIR = build/wdu_1ghz/synth
+BASE_CHAIN_TABLE = build/wdu_1ghz/scan_chains.tsv
+else
+MODE3_DESIGN = design_mode3.json
+MODE3_SYNTH_DIR = build/wdu_mode3/synth
+MODE3_CONFIG = signoff/wdu_revb_eco_mode3.toml
+BASE_SYNTH_DIR = build/wdu/synth
+BASE_CHAIN_TABLE = build/wdu/scan_chains.tsv
+endif
+MODE3_PATCH = eco/$(if $(filter 1GHZ,$(GRADE)),1ghz,revb)/mode3.patch
+
 # Revision B gives up a strip along the south edge. It starts from revision
 # A's stitched netlist and pin file, so it neither swaps nor stitches.
 REVISION ?= A
@@ -89,6 +113,7 @@ export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
 .PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial eco-base-check spare-check spare-check-case eco-patch-cases
+.PHONY: mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -499,16 +524,31 @@ signoff-revb:
 	$(REVISION_B_MAKE) enable-report handoff || status=1; \
 	exit $$status
 
-# A change starts from the layout that was handed off, so revision B's final
-# database must be the hand-off folder's wdu.odb.
-ECO_BASE_MANIFEST = build/wdu_revb/handoff/MANIFEST.txt
+# A change starts from the layout that was handed off, so the base's final
+# database must be the hand-off folder's wdu.odb: revision B's, or with
+# GRADE=1GHZ the grade's.
+EB_BUILD = build/$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,wdu_revb)
+ECO_BASE_MANIFEST = $(EB_BUILD)/handoff/MANIFEST.txt
 eco-base-check:
-	@test -s $(ECO_BASE_MANIFEST) || { echo "eco base: FAIL, no $(ECO_BASE_MANIFEST); run make handoff REVISION=B"; exit 1; }
-	@base=$$(sha256sum build/wdu_revb/final.odb | cut -d' ' -f1); \
+	@test -s $(ECO_BASE_MANIFEST) || { echo "eco base: FAIL, no $(ECO_BASE_MANIFEST); run make handoff for $(EB_BUILD)"; exit 1; }
+	@base=$$(sha256sum $(EB_BUILD)/final.odb | cut -d' ' -f1); \
 	if grep -Eq "^$$base +[0-9]+ +wdu\.odb$$" $(ECO_BASE_MANIFEST); then \
-	  echo "eco base: PASS, build/wdu_revb/final.odb is the handed-off wdu.odb"; \
+	  echo "eco base: PASS, $(EB_BUILD)/final.odb is the handed-off wdu.odb"; \
 	else \
-	  echo "eco base: FAIL, build/wdu_revb/final.odb is not the wdu.odb of $(ECO_BASE_MANIFEST)"; exit 1; \
+	  echo "eco base: FAIL, $(EB_BUILD)/final.odb is not the wdu.odb of $(ECO_BASE_MANIFEST)"; exit 1; \
+	fi
+
+# The base's final DEF and netlist against release 1.2's, whose checksums
+# eco/base_release_1_2.sha256 holds, so that a change is made on the base
+# layers that were released.
+eco-base-release-check:
+	@test -s eco/base_release_1_2.sha256 || { echo "eco base release: FAIL, no eco/base_release_1_2.sha256"; exit 1; }
+	@lines=$$(grep -E ' $(EB_BUILD)/final\.(def|v)$$' eco/base_release_1_2.sha256); \
+	test $$(echo "$$lines" | grep -c .) -eq 2 || { echo "eco base release: FAIL, eco/base_release_1_2.sha256 lacks $(EB_BUILD)"; exit 1; }; \
+	if echo "$$lines" | sha256sum --check --quiet; then \
+	  echo "eco base release: PASS, $(EB_BUILD)/final.def and final.v are release 1.2's"; \
+	else \
+	  echo "eco base release: FAIL, $(EB_BUILD) is not release 1.2's base"; exit 1; \
 	fi
 
 # Revision B's base, the trial patch on it with its GDS and views, then its
@@ -595,6 +635,108 @@ else
 eco-patch-cases:
 	@echo "$@: FAIL, the cases are written against revision B's base, run with REVISION=B"; exit 1
 endif
+
+# the changed RTL: a copy of rtl/ with the change's RTL patch applied
+mode3-rtl: $(MODE3_RTL_DIR)/.patched
+
+$(MODE3_RTL_DIR)/.patched: $(BASE_RTL_FILES) $(MODE3_RTL_PATCH)
+	rm -rf $(MODE3_RTL_DIR)
+	mkdir -p $(MODE3_RTL_DIR)
+	cp $(BASE_RTL_FILES) $(MODE3_RTL_DIR)/
+	patch -p1 -d $(dir $(MODE3_RTL_DIR)) --no-backup-if-mismatch -s < $(MODE3_RTL_PATCH)
+	touch $@
+
+# the changed RTL synthesized at the grade's period, the reference of the
+# changed layout
+mode3-synth: mode3-rtl
+	$(MAKE) synth DESIGN_JSON=$(MODE3_DESIGN) SYNTH_DIR=$(MODE3_SYNTH_DIR)
+
+# The changed bench on the base RTL: its mode 3 test must fail, which shows
+# that the test sees the change.
+MODE3_MUST_FAIL_OUT = build/mode3/bench_on_base_rtl
+mode3-bench-must-fail:
+	@mkdir -p build/mode3
+	python3 -c 'import json; d = json.load(open("design_mode3.json")); d["files"] = json.load(open("design.json"))["files"]; \
+	  d["bench"]["plusargs"] = ["+test=mode3"]; json.dump(d, open("build/mode3/design_base_rtl.json", "w"), indent=2)'
+	sed -e 's|^design = .*|design = "build/mode3/design_base_rtl.json"|' -e 's|^name = .*|name = "wdu_mode3_bench_on_base_rtl"|' \
+	  $(MODE3_CONFIG_REVB) > build/mode3/bench_on_base_rtl.toml
+	@if signoff run build/mode3/bench_on_base_rtl.toml --only bench --out $(MODE3_MUST_FAIL_OUT) > build/mode3/bench_on_base_rtl.log 2>&1; then \
+	  cat build/mode3/bench_on_base_rtl.log; echo "mode3 bench on the base RTL: FAIL, it passed and must fail"; exit 1; \
+	fi; \
+	grep -hE 'BENCH FAIL|mode 3' $(MODE3_MUST_FAIL_OUT)/bench/*.log | head -n 12 || true; \
+	grep -E '^ *(FAIL|PASS)|SIGNOFF' build/mode3/bench_on_base_rtl.log; \
+	if ! grep -qh 'BENCH FAIL' $(MODE3_MUST_FAIL_OUT)/bench/*.log; then \
+	  echo "mode3 bench on the base RTL: FAIL, it failed without a BENCH FAIL line"; exit 1; \
+	fi; \
+	echo "mode3 bench on the base RTL: fails, as it must"
+
+# The changed layout's final netlist against the changed RTL, which must
+# pass, and against the base RTL, which must fail with a difference, so that
+# the change is shown to be in the layout.
+ifeq ($(ECO_NAME),mode3)
+eco-equivalence: $(BUILD)/final.odb
+	$(MAKE) mode3-synth
+	$(MAKE) equivalence DESIGN_JSON=$(MODE3_DESIGN) SYNTH_DIR=$(MODE3_SYNTH_DIR) EQ_NETLIST=$(BUILD)/final.v EQ_DIR=$(BUILD)/eqcheck
+	@if $(MAKE) equivalence DESIGN_JSON=design.json SYNTH_DIR=$(BASE_SYNTH_DIR) EQ_NETLIST=$(BUILD)/final.v \
+	  EQ_DIR=$(BUILD)/eqcheck_base > $(BUILD)/logs/eqcheck_base.log 2>&1; then \
+	  echo "eco equivalence: FAIL, $(BUILD)/final.v equals the base RTL, so the change is not in the layout"; exit 1; \
+	fi; \
+	grep -E 'Verdict|difference|FAILED' $(BUILD)/logs/eqcheck_base.log | tail -n 4; \
+	if ! grep -q 'differs from the RTL' $(BUILD)/logs/eqcheck_base.log; then \
+	  echo "eco equivalence: FAIL, the check against the base RTL ended without a difference"; exit 1; \
+	fi; \
+	echo "eco equivalence: PASS, $(BUILD)/final.v equals the changed RTL and differs from the base RTL"
+else
+eco-equivalence:
+	@echo "$@: FAIL, run with ECO_PATCH=$(MODE3_PATCH)"; exit 1
+endif
+
+# The project's own checks of a changed layout: floorplan, Vt, the pins
+# against revision A, clock skew, scan shift through the base's chains,
+# reset, and the spare check, which marks the spares in use, with its two
+# bad layouts.
+ifneq ($(ECO_PATCH),)
+own-checks-eco: $(REVISION_A_BUILD)/final.def
+	failed=0; \
+	LAYOUT=$(BUILD)/final.odb UTILIZATION_TARGET=$(REVISION_B_UTILIZATION) $(if $(filter 1GHZ,$(GRADE)),UTILIZATION_CEILING_ONLY=1) \
+	  WEST_HEIGHT=$(REVISION_A_DIE_HEIGHT) CHAIN_TABLE=$(BASE_CHAIN_TABLE) $(PNR) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_vt.tcl || failed=$$((failed + 1)); \
+	python3 scripts/compare_pins.py $(REVISION_A_BUILD)/final.def $(BUILD)/final.def || failed=$$((failed + 1)); \
+	$(MAKE) skew || failed=$$((failed + 1)); \
+	$(MAKE) scan-sim SIM_DIR=$(BUILD)/sim SCAN_NETLIST=$(BUILD)/final.v SCAN_TABLE=$(BASE_CHAIN_TABLE) || failed=$$((failed + 1)); \
+	$(MAKE) reset-sim-netlist SIM_DIR=$(BUILD)/sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	$(MAKE) spare-check || failed=$$((failed + 1)); \
+	$(MAKE) spare-check-case || failed=$$((failed + 1)); \
+	echo "own checks of $(notdir $(BUILD)): $$failed failed"; \
+	test $$failed -eq 0
+else
+own-checks-eco:
+	@echo "$@: FAIL, run with ECO_PATCH"; exit 1
+endif
+
+# The change of width mode 3 on revision B, or with GRADE=1GHZ on the grade:
+# the base's final layout, the metal patch with its GDS and views, the
+# changed RTL's synthesis, then the base against its hand-off and against
+# release 1.2, the sign-off, the equivalence, the project's own checks and
+# the hand-off folder. Each runs, and any failure fails the target at the end.
+MODE3_CONFIG_REVB = signoff/wdu_revb_eco_mode3.toml
+MODE3_BASE_MAKE = $(MAKE) $(if $(filter 1GHZ,$(GRADE)),GRADE=1GHZ BUILD=build/wdu_1ghz,REVISION=B BUILD=build/wdu_revb) ECO_PATCH=
+MODE3_BUILD = build/$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,wdu_revb)_eco_mode3
+MODE3_MAKE = $(MAKE) $(if $(filter 1GHZ,$(GRADE)),GRADE=1GHZ,REVISION=B) ECO_PATCH=$(MODE3_PATCH) BUILD=$(MODE3_BUILD)
+signoff-mode3:
+	$(MODE3_BASE_MAKE) final
+	rm -rf $(MODE3_BUILD)
+	$(MAKE) mode3-synth
+	$(MODE3_MAKE) eco-metal views
+	failed=0; \
+	$(MAKE) eco-base-check || failed=$$((failed + 1)); \
+	$(MAKE) eco-base-release-check || failed=$$((failed + 1)); \
+	signoff run $(MODE3_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(MODE3_MAKE) eco-equivalence || failed=$$((failed + 1)); \
+	$(MODE3_MAKE) own-checks-eco || failed=$$((failed + 1)); \
+	$(MODE3_MAKE) enable-report handoff || failed=$$((failed + 1)); \
+	echo "sign-off of the change of width mode 3 on $(notdir $(MODE3_BUILD)): $$failed failed"; \
+	test $$failed -eq 0
 
 # From a clean tree to the GDS and the views, then the whole sign-off, the
 # project's own checks and the hand-off folder, for revision A, revision B and

@@ -247,7 +247,8 @@ Ring registers
      - ``MODE``
      - RW
      - 0x00
-     - [1:0] width mode (0 and 3 auto, 1 wave32, 2 wave64), [7:2] read as 0
+     - [1:0] width mode (0 auto, 1 wave32, 2 wave64, 3 auto in the base
+       function or divergence alone in the changed one), [7:2] read as 0
    * - 0x2
      - ``OCC_LO``
      - RW

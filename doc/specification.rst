@@ -113,19 +113,29 @@ thresholds and registers the width for a new draw.
 
    * - mode
      - width for a new draw
-   * - 0 or 3 (auto)
+   * - 0 (auto)
      - wave32 if occupancy >= occupancy threshold or divergence >= divergence
        threshold, else wave64
    * - 1
      - wave32
    * - 2
      - wave64
+   * - 3, base function
+     - as mode 0, a second code for auto
+   * - 3, changed function
+     - wave32 if divergence >= divergence threshold, else wave64;
+       occupancy is ignored
 
 A draw whose first quad is accepted at intake edge *a* takes the width
 computed from the feedback registers and the thresholds as they stood after
 edge *a* - 1. The width is fixed for the whole draw. Two boundaries in one
 beat get the same width. With the reset thresholds and zero feedback the
 width is wave64.
+
+Mode 3 has two functions. Revision A and the base layers of revision B and
+of the 1 GHz grade (release 1.2) have the base function. The changed layouts
+of revision B and of the grade (release 1.3) have the changed function,
+which section *Late change: width mode 3 on divergence alone* describes.
 
 Slot allocator
 ~~~~~~~~~~~~~~
@@ -741,3 +751,58 @@ remove or resize them or rewire their tie nets. The flip-flops cannot carry
 that mark, because the tree builder must join their clock pins, so they are
 locked in place only. Each stage of the flow counts the spares by cell and
 stops if any group has lost, changed or moved a cell.
+
+
+Late change: width mode 3 on divergence alone
+---------------------------------------------
+
+After revision B and the 1 GHz grade had their base layers fixed (release
+1.2), width mode 3 changed from a second code for auto into divergence-only
+auto. In the changed function a new draw in mode 3 gets wave32 if the
+divergence feedback register is at or above the divergence threshold, and
+wave64 otherwise. Occupancy and its threshold play no part in mode 3.
+
+Everything else stays as specified: modes 0, 1 and 2, the reset width
+(wave64), the reset thresholds and mode (mode 0), the rule that a draw takes
+the width computed from the feedback registers and the thresholds as they
+stood after edge *a* - 1 of its first quad, and a width that is fixed for the
+whole draw. A change of mode by a ring write reaches the core's copy as any
+threshold write does (*WDU interface*, section on the ring registers), so a
+draw takes the mode that the core's copy held after edge *a* - 1.
+
+The two functions differ only in mode 3 with occupancy at or above its
+threshold and divergence under its threshold, where the base function gives
+wave32 and the changed function gives wave64. As a formula on the width
+register's next value, with *m* the core's mode and *d* the divergence
+comparison::
+
+   next_wave64(changed) = next_wave64(base) | (m == 3 & !d)
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - function of mode 3
+     - how it is built
+   * - revision A, all releases
+     - base
+     - from ``rtl/``
+   * - revision B and the grade, releases 1.0 to 1.2, and the base layers
+       of both in release 1.3
+     - base
+     - from ``rtl/``
+   * - revision B and the grade, release 1.3 (changed layouts)
+     - changed
+     - the base layers of release 1.2, with a metal-only patch that uses
+       spare cells
+   * - reference of the changed layouts
+     - changed
+     - ``rtl/`` with the RTL patch of the change applied by make to a copy
+
+Revision A has no spare cells, so the change would need new base layers
+there, and revision A keeps the base function. The RTL in ``rtl/`` is the
+base function, so that make still rebuilds every base layout byte for byte;
+the changed function is the RTL patch in the ``eco`` folder, which make
+applies to a copy, and the bench and the reference model take the changed
+function under the bench define ``WDU_MODE3_DIVERGENCE``.
+

@@ -35,6 +35,10 @@ module wdu_width_select (
       case (width_mode)
         2'd1: next_wave64 <= 1'b0;
         2'd2: next_wave64 <= 1'b1;
+        // Mode 3 falls here in the base function, as a second code for auto.
+        // The changed layouts of revision B and the 1 GHz grade (release 1.3)
+        // decide mode 3 on divergence alone: eco/mode3_rtl.patch, applied by
+        // make mode3-rtl to a copy, adds that case.
         default: next_wave64 <= ~busy;
       endcase
     end
