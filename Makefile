@@ -543,10 +543,10 @@ eco-base-check:
 # layers that were released.
 eco-base-release-check:
 	@test -s eco/base_release_1_2.sha256 || { echo "eco base release: FAIL, no eco/base_release_1_2.sha256"; exit 1; }
-	@lines=$$(grep -E ' $(EB_BUILD)/final\.(def|v)$$' eco/base_release_1_2.sha256); \
-	test $$(echo "$$lines" | grep -c .) -eq 2 || { echo "eco base release: FAIL, eco/base_release_1_2.sha256 lacks $(EB_BUILD)"; exit 1; }; \
+	@lines=$$(grep -E ' $(EB_BUILD)/final\.(odb|def|v)$$' eco/base_release_1_2.sha256); \
+	test $$(echo "$$lines" | grep -c .) -eq 3 || { echo "eco base release: FAIL, eco/base_release_1_2.sha256 lacks $(EB_BUILD)"; exit 1; }; \
 	if echo "$$lines" | sha256sum --check --quiet; then \
-	  echo "eco base release: PASS, $(EB_BUILD)/final.def and final.v are release 1.2's"; \
+	  echo "eco base release: PASS, $(EB_BUILD)/final.odb, final.def and final.v are release 1.2's"; \
 	else \
 	  echo "eco base release: FAIL, $(EB_BUILD) is not release 1.2's base"; exit 1; \
 	fi
