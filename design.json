@@ -62,7 +62,8 @@
       "+test=short_reset",
       "+test=thresholds",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=mode3"
     ],
     "timescale": "1ns/1ps"
   },

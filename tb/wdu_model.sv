@@ -48,9 +48,14 @@ package wdu_model_pkg;
     int ambiguous;
     longint quads_staged;
 
+    // a candidate for the edge at which the core copy takes a new set
+    threshold_set_t switch_set;
+    longint switch_edge;
+
     function new();
       errors = 0;
       ambiguous = 0;
+      switch_edge = -1;
       thresholds = THRESHOLD_DEFAULTS;
       core_reset(THRESHOLD_DEFAULTS);
     endfunction
@@ -61,6 +66,10 @@ package wdu_model_pkg;
         return 1'b0;
       if (set.mode == 2'd2)
         return 1'b1;
+`ifdef WDU_MODE3_DIVERGENCE
+      if (set.mode == 2'd3)
+        return !(divergence_value >= set.divergence);
+`endif
       return !(occupancy_value >= set.occupancy || divergence_value >= set.divergence);
     endfunction
 
@@ -84,6 +93,7 @@ package wdu_model_pkg;
       clear_positions();
       waves.delete();
       alternatives.delete();
+      switch_edge = -1;
       thresholds = ring_set;
       if (ring_set != THRESHOLD_DEFAULTS)
         alternatives.push_back(THRESHOLD_DEFAULTS);
@@ -258,6 +268,8 @@ package wdu_model_pkg;
         occupancy = feedback_occupancy;
         divergence = feedback_divergence;
       end
+      if (edge_number == switch_edge)
+        thresholds = switch_set;
     endfunction
   endclass
 

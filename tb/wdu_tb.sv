@@ -93,6 +93,8 @@ module wdu_tb;
 
   // clocks and resets
   real period_ns = 1.176;
+  real clk_low_extra_ns = 0.0;
+  int write_settle_cycles = 400;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -232,6 +234,12 @@ module wdu_tb;
   logic [7:0] ring_last_data = '0;
   ring_byte_t ring_queue [$];
 
+  // candidate models while the core copy takes a new mode at an unknown edge
+  wdu_model candidates [$];
+  bit track_switch = 1'b0;
+  longint switch_write_cycle = 0;
+  bit fb_divergence_pattern = 1'b0;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 25)
@@ -241,7 +249,11 @@ module wdu_tb;
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+      if (!clk && clk_low_extra_ns > 0.0)
+        #(clk_low_extra_ns);
+    end
   end
 
   initial begin
@@ -263,6 +275,73 @@ module wdu_tb;
     ring_registers[0] = 8'h57;
     ring_registers[3] = 8'hC0;
     ring_registers[5] = 8'h40;
+  endfunction
+
+  // width of a new draw from the width selector's table
+  function automatic bit expected_wave64(logic [1:0] mode, logic [15:0] occupancy_threshold, logic [15:0] divergence_threshold,
+                                         logic [15:0] occupancy, logic [15:0] divergence);
+    bit occupied;
+    bit divergent;
+    occupied = occupancy >= occupancy_threshold;
+    divergent = divergence >= divergence_threshold;
+    case (mode)
+      2'd1: return 1'b0;
+      2'd2: return 1'b1;
+`ifdef WDU_MODE3_DIVERGENCE
+      2'd3: return !divergent;
+`endif
+      default: return !(occupied || divergent);
+    endcase
+  endfunction
+
+  function automatic bit expected_wave64_for(threshold_set_t set, logic [15:0] occupancy, logic [15:0] divergence);
+    return expected_wave64(set.mode, set.occupancy, set.divergence, occupancy, divergence);
+  endfunction
+
+  function automatic int switch_bound_edges();
+    return int'($ceil(12.0 * RING_PERIOD_NS / period_ns));
+  endfunction
+
+  // one candidate for every edge at which the core copy may take the new set
+  function automatic void fork_candidates(threshold_set_t next_set);
+    wdu_model candidate;
+    switch_write_cycle = cycle;
+    for (int s = 1; s <= switch_bound_edges() + 8; s++) begin
+      candidate = new model;
+      candidate.switch_set = next_set;
+      candidate.switch_edge = cycle + s;
+      candidates.push_back(candidate);
+    end
+    model = candidates[0];
+  endfunction
+
+  function automatic void change_all_thresholds(threshold_set_t next_set);
+    if (candidates.size() == 0)
+      model.change_thresholds(next_set);
+    foreach (candidates[i])
+      candidates[i].change_thresholds(next_set);
+  endfunction
+
+  function automatic void settle_all_thresholds();
+    if (candidates.size() == 0)
+      model.settle_thresholds();
+    foreach (candidates[i])
+      candidates[i].settle_thresholds();
+  endfunction
+
+  // keep the candidates whose next descriptor is the one presented
+  function automatic void prune_candidates(logic [95:0] descriptor);
+    wdu_model kept [$];
+    foreach (candidates[i])
+      if (candidates[i].waves.size() > desc_index && candidates[i].waves[desc_index].descriptor === descriptor)
+        kept.push_back(candidates[i]);
+    if (kept.size() == 0) begin
+      fail($sformatf("descriptor %0d (%s) fits no edge for the core copy to change after the ring write at edge %0d",
+                     desc_index, describe(descriptor), switch_write_cycle));
+      kept.push_back(candidates[0]);
+    end
+    candidates = kept;
+    model = candidates[0];
   endfunction
 
   function automatic int quads_of(logic [95:0] header);
@@ -296,6 +375,7 @@ module wdu_tb;
             $display("info: core reset cut off wave %0d after %0d beats", lane_index, lane_beat);
         end
         in_core_reset = 1'b1;
+        candidates.delete();
         model.core_reset(ring_threshold_set());
         desc_index = 0;
         lane_index = 0;
@@ -318,11 +398,13 @@ module wdu_tb;
             fail("quad_ready low in the first cycle after the core reset");
         end
         if (cycle == settle_cycle)
-          model.settle_thresholds();
+          settle_all_thresholds();
 
         if (desc_ready !== 1'b1 || lane_ready !== 1'b1)
           last_stall_edge = cycle;
         descriptors_before = desc_index;
+        if (desc_valid === 1'b1 && candidates.size() > 1)
+          prune_candidates(desc_data);
 
         // descriptor link
         if (desc_hold && (desc_valid !== 1'b1 || desc_data !== desc_held))
@@ -410,7 +492,10 @@ module wdu_tb;
           ready_low_run++;
         if (ready_low_run > ready_low_longest)
           ready_low_longest = ready_low_run;
-        model.step(cycle, intake_accepted, quad_header, quad_bary, fb_valid === 1'b1, fb_occupancy, fb_divergence);
+        if (candidates.size() == 0)
+          model.step(cycle, intake_accepted, quad_header, quad_bary, fb_valid === 1'b1, fb_occupancy, fb_divergence);
+        foreach (candidates[i])
+          candidates[i].step(cycle, intake_accepted, quad_header, quad_bary, fb_valid === 1'b1, fb_occupancy, fb_divergence);
       end
     end
     intake_cumulative.push_back(quads_in);
@@ -444,6 +529,10 @@ module wdu_tb;
       fb_valid = 1'b1;
       fb_occupancy = ((cycle + 1) % 3 == 0) ? LOAD_HIGH : 16'h0000;
       fb_divergence = 16'h0000;
+    end else if (fb_divergence_pattern) begin
+      fb_valid = 1'b1;
+      fb_occupancy = LOAD_HIGH;
+      fb_divergence = ((cycle + 1) % 3 == 0) ? LOAD_HIGH : 16'h0000;
     end else if (fb_request || fb_steady) begin
       fb_valid = 1'b1;
       fb_occupancy = fb_request_occupancy;
@@ -499,7 +588,7 @@ module wdu_tb;
         if (!in_ring_reset) begin
           ring_resets++;
           ring_defaults();
-          model.change_thresholds(THRESHOLD_DEFAULTS);
+          change_all_thresholds(THRESHOLD_DEFAULTS);
         end
         in_ring_reset = 1'b1;
         if (settle_cycle < cycle + 400)
@@ -547,9 +636,12 @@ module wdu_tb;
                 else if (address >= 4'h2 && address <= 4'h5)
                   ring_registers[address] = ring_in;
                 if (address >= 4'h1 && address <= 4'h5) begin
-                  model.change_thresholds(ring_threshold_set());
-                  if (settle_cycle < cycle + 400)
-                    settle_cycle = cycle + 400;
+                  if (track_switch && candidates.size() == 0)
+                    fork_candidates(ring_threshold_set());
+                  else
+                    change_all_thresholds(ring_threshold_set());
+                  if (settle_cycle < cycle + write_settle_cycles)
+                    settle_cycle = cycle + write_settle_cycles;
                 end
               end else if (address >= 4'h8 && address <= 4'hA) begin
                 ring_expect_status = 1'b1;
@@ -1522,7 +1614,7 @@ module wdu_tb;
     width_probe(1, "mode after a ring reset");
     write_thresholds(2'd3, 16'h0000, 16'hFFFF);
     wait_settled();
-    width_probe(0, "mode 3 with occupancy threshold 0");
+    width_probe(expected_wave64(2'd3, 16'h0000, 16'hFFFF, 16'h0000, 16'h0000), "mode 3 with occupancy threshold 0");
     ring_read(4'h1, value);
 
     // Each comparison one below, at and one above walking-one and
@@ -1535,13 +1627,282 @@ module wdu_tb;
       for (int delta = -1; delta <= 1; delta++) begin
         sample = occupancy_threshold + 16'(delta);
         steady_feedback(sample, 16'h0000);
-        width_probe(sample < occupancy_threshold, $sformatf("occupancy %04h, threshold %04h", sample, occupancy_threshold));
+        width_probe(expected_wave64(2'(3 * (i % 2)), occupancy_threshold, divergence_threshold, sample, 16'h0000),
+                    $sformatf("occupancy %04h, threshold %04h", sample, occupancy_threshold));
         sample = divergence_threshold + 16'(delta);
         steady_feedback(16'h0000, sample);
-        width_probe(sample < divergence_threshold, $sformatf("divergence %04h, threshold %04h", sample, divergence_threshold));
+        width_probe(expected_wave64(2'(3 * (i % 2)), occupancy_threshold, divergence_threshold, 16'h0000, sample),
+                    $sformatf("divergence %04h, threshold %04h", sample, divergence_threshold));
+      end
+
+      // Where mode 3 ignores occupancy, the same occupancy comparisons are
+      // repeated in mode 0, so that every threshold bit is still compared.
+      if (i % 2 == 1 && expected_wave64(2'd3, occupancy_threshold, divergence_threshold, occupancy_threshold, 16'h0000)
+                        != expected_wave64(2'd0, occupancy_threshold, divergence_threshold, occupancy_threshold, 16'h0000)) begin
+        ring_write(4'h1, 8'h00);
+        wait_settled();
+        for (int delta = -1; delta <= 1; delta++) begin
+          sample = occupancy_threshold + 16'(delta);
+          steady_feedback(sample, 16'h0000);
+          width_probe(expected_wave64(2'd0, occupancy_threshold, divergence_threshold, sample, 16'h0000),
+                      $sformatf("mode 0, occupancy %04h, threshold %04h", sample, occupancy_threshold));
+        end
       end
     end
     fb_steady = 1'b0;
+
+    // writes during a threshold transfer
+    in_flight_writes();
+    ring_reset_during_transfer();
+  endtask
+
+  // Two writes, the second 2 + gap ring cycles after the first, so that for
+  // small gaps it lands while the transfer of the first is still in flight.
+  // The core copy must end with the second write's value.
+  task automatic ring_write_pair(logic [3:0] first_address, logic [7:0] first_value,
+                                 logic [3:0] second_address, logic [7:0] second_value, int gap);
+    ring_byte_t item;
+    int target;
+    int waited;
+    item.gap = 0;
+    item.value = {1'b1, 3'd0, first_address};
+    ring_queue.push_back(item);
+    item.value = first_value;
+    ring_queue.push_back(item);
+    item.gap = gap;
+    item.value = {1'b1, 3'd0, second_address};
+    ring_queue.push_back(item);
+    item.gap = 0;
+    item.value = second_value;
+    ring_queue.push_back(item);
+    ring_packets_sent += 2;
+    target = ring_packets_sent;
+    waited = 0;
+    while (ring_packets_out < target && waited < 200) begin
+      wait_ring_cycles(1);
+      waited++;
+    end
+    if (waited >= 200)
+      fail("ring write pair not forwarded");
+  endtask
+
+  task automatic in_flight_writes();
+    logic [15:0] occupancy;
+    occupancy = 16'h8000;
+    links_ready();
+    write_thresholds(2'd0, 16'h8000, 16'hFFFF);
+    set_feedback(occupancy, 16'h0000);
+    wait_settled();
+    write_pairs(occupancy, 6);
+
+    // The low phase of clk is stretched, so that the core takes longer than a
+    // ring period to see the request fall. A sender that starts again before
+    // it has seen the acknowledge low loses its word only then. A transfer
+    // then takes under 20 ring cycles, so 40 core cycles (about 650 ns) of
+    // settling after a write are enough and keep the run short.
+    clk_low_extra_ns = 15.0;
+    write_settle_cycles = 40;
+    $display("info: clk low phase stretched by %0.1f ns", clk_low_extra_ns);
+    write_pairs(occupancy, 4);
+    clk_low_extra_ns = 0.0;
+    write_settle_cycles = 400;
+    wait_cycles(2);
+  endtask
+
+  task automatic write_pairs(logic [15:0] occupancy, int gaps);
+    threshold_set_t written;
+    for (int gap = 0; gap < gaps; gap++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        case (kind)
+          0: ring_write_pair(4'h1, 8'h02, 4'h1, 8'h01, gap);
+          1: ring_write_pair(4'h1, 8'h01, 4'h1, 8'h02, gap);
+          2: ring_write_pair(4'h1, 8'h00, 4'h3, 8'h90, gap);
+          default: ring_write_pair(4'h1, 8'h00, 4'h3, 8'h70, gap);
+        endcase
+        wait_settled();
+        written = ring_threshold_set();
+        width_probe(expected_wave64_for(written, occupancy, 16'h0000),
+                    $sformatf("second write %0d ring cycles after the first, mode %0d occupancy threshold %04h",
+                              2 + gap, written.mode, written.occupancy));
+      end
+    end
+  endtask
+
+  // A ring reset at several offsets around a write and its transfer. The core
+  // copy must end with the defaults.
+  task automatic ring_reset_during_transfer();
+    ring_byte_t item;
+    logic [15:0] occupancy;
+    occupancy = 16'h8000;
+    links_ready();
+    for (int offset = 0; offset < 8; offset++) begin
+      item.gap = 0;
+      item.value = {1'b1, 3'd0, 4'h1};
+      ring_queue.push_back(item);
+      item.value = 8'h01;
+      ring_queue.push_back(item);
+      wait_ring_cycles(offset);
+      ring_rst_n = 1'b0;
+      #(25.0);
+      ring_rst_n = 1'b1;
+      wait_ring_cycles(6);
+      ring_queue.delete();
+      ring_packets_sent = ring_packets_out;
+      wait_settled();
+      set_feedback(occupancy, 16'h0000);
+      width_probe(expected_wave64_for(THRESHOLD_DEFAULTS, occupancy, 16'h0000),
+                  $sformatf("ring reset %0d ring cycles after a mode write", offset));
+      read_all_registers();
+      ring_write(4'h1, 8'h00);
+      wait_settled();
+    end
+  endtask
+
+  // mode 3 against each comparison, with the expectation of the selected function
+  task automatic mode3_probe(logic [15:0] occupancy, logic [15:0] divergence, string name);
+    threshold_set_t set;
+    set = ring_threshold_set();
+    steady_feedback(occupancy, divergence);
+    width_probe(expected_wave64_for(set, occupancy, divergence),
+                $sformatf("mode %0d, %s: occupancy %04h of %04h, divergence %04h of %04h",
+                          set.mode, name, occupancy, set.occupancy, divergence, set.divergence));
+  endtask
+
+  // One-quad draws at every edge while a ring write changes the mode. Every
+  // candidate model takes the new mode after its own edge, and the
+  // descriptors leave only those that explain them.
+  task automatic mode_change_window(logic [1:0] mode, logic [15:0] occupancy, logic [15:0] divergence);
+    threshold_set_t previous_set;
+    threshold_set_t next_set;
+    bit distinct;
+    longint first;
+    longint last;
+    int spread;
+    previous_set = ring_threshold_set();
+    next_set = previous_set;
+    next_set.mode = mode;
+    distinct = expected_wave64_for(previous_set, occupancy, divergence) != expected_wave64_for(next_set, occupancy, divergence);
+    links_ready();
+    set_feedback(occupancy, divergence);
+    wait_settled();
+    for (int i = 0; i < 320; i++)
+      push_beat(random_quad(8'(2 * i)), random_bary(), random_quad(8'(2 * i + 1)), random_bary(), 0);
+    wait_cycles(40 + $urandom_range(10));
+    track_switch = 1'b1;
+    ring_write(4'h1, {6'($urandom), mode});
+    track_switch = 1'b0;
+    wait_intake_empty(2000);
+    drain(3000);
+    if (candidates.size() == 0) begin
+      fail($sformatf("mode %0d to %0d: the ring write was not seen", previous_set.mode, mode));
+    end else begin
+      first = candidates[0].switch_edge;
+      last = candidates[candidates.size() - 1].switch_edge;
+
+      // A wave64 that turns into a wave32 before position 8, or splits at
+      // position 8, leaves as if its draws had been wave32 from its start, so
+      // a change from wave64 to wave32 is only fixed to within eight edges.
+      spread = expected_wave64_for(previous_set, occupancy, divergence) ? 8 : 1;
+      if (distinct && last - first >= spread)
+        fail($sformatf("mode %0d to %0d: the widths fit change edges %0d to %0d, more than %0d", previous_set.mode, mode, first, last, spread));
+      if (distinct && (first <= switch_write_cycle || first > switch_write_cycle + switch_bound_edges()))
+        fail($sformatf("mode %0d to %0d: core copy changed at edge %0d, ring write at edge %0d, limit %0d edges",
+                       previous_set.mode, mode, first, switch_write_cycle, switch_bound_edges()));
+      if (distinct)
+        $display("info: mode %0d to %0d: ring write at edge %0d, the widths fit a core copy change at edges %0d to %0d",
+                 previous_set.mode, mode, switch_write_cycle, first, last);
+      else
+        $display("info: mode %0d to %0d: both modes give wave64 %0d, %0d candidate edges fit",
+                 previous_set.mode, mode, expected_wave64_for(next_set, occupancy, divergence), candidates.size());
+      if (model.thresholds != next_set)
+        fail($sformatf("bench: the kept candidate holds mode %0d after the window", model.thresholds.mode));
+      candidates.delete();
+    end
+  endtask
+
+  task automatic test_mode3();
+    logic [15:0] over;
+    logic [15:0] under;
+    links_ready();
+    write_thresholds(2'd3, 16'h1000, 16'h0800);
+    wait_settled();
+
+    // occupancy at or over its threshold, divergence under
+    mode3_probe(16'h1000, 16'h07FF, "occupancy at, divergence one under");
+    mode3_probe(16'hFFFF, 16'h0000, "occupancy over, divergence zero");
+    mode3_probe(16'h1001, 16'h0400, "occupancy one over, divergence under");
+
+    // divergence over, occupancy under
+    mode3_probe(16'h0FFF, 16'h0801, "occupancy one under, divergence one over");
+    mode3_probe(16'h0000, 16'hFFFF, "occupancy zero, divergence over");
+
+    // divergence at its threshold, and one under
+    mode3_probe(16'h0000, 16'h0800, "occupancy zero, divergence at");
+    mode3_probe(16'h0000, 16'h07FF, "occupancy zero, divergence one under");
+    mode3_probe(16'hFFFF, 16'h0800, "occupancy over, divergence at");
+    mode3_probe(16'h0FFF, 16'h07FF, "both one under");
+
+    // divergence and threshold that differ in bit 15, with occupancy over
+    write_thresholds(2'd3, 16'h1000, 16'h4000);
+    wait_settled();
+    mode3_probe(16'hFFFF, 16'h8000, "occupancy over, divergence bit 15 over");
+    mode3_probe(16'hFFFF, 16'h3FFF, "occupancy over, divergence one under");
+    write_thresholds(2'd3, 16'h1000, 16'h8000);
+    wait_settled();
+    mode3_probe(16'hFFFF, 16'h7FFF, "occupancy over, divergence one under bit 15");
+    mode3_probe(16'hFFFF, 16'h8000, "occupancy over, divergence at bit 15");
+    write_thresholds(2'd3, 16'h1000, 16'h0800);
+    wait_settled();
+
+    // the other modes at the same feedback
+    for (int mode = 0; mode < 3; mode++) begin
+      ring_write(4'h1, 8'(mode));
+      wait_settled();
+      mode3_probe(16'h1000, 16'h07FF, "occupancy at, divergence one under");
+      mode3_probe(16'h0000, 16'h0800, "occupancy zero, divergence at");
+    end
+    fb_steady = 1'b0;
+
+    // mode changed between two draws, each draw well clear of the transfer
+    over = 16'h2000;
+    under = 16'h0100;
+    for (int round = 0; round < 2; round++) begin
+      ring_write(4'h1, 8'h03);
+      set_feedback(over, under);
+      wait_settled();
+      width_probe(expected_wave64_for(ring_threshold_set(), over, under), "mode 3 before the change to 0");
+      ring_write(4'h1, 8'h00);
+      wait_settled();
+      width_probe(expected_wave64_for(ring_threshold_set(), over, under), "mode 0 after the change from 3");
+    end
+
+    // mode 3 and feedback that changes at every edge
+    ring_write(4'h1, 8'h03);
+    wait_settled();
+    fb_divergence_pattern = 1'b1;
+    for (int i = 0; i < 60; i++)
+      push_beat(random_quad(8'h40 + 8'(2 * i)), random_bary(), random_quad(8'h41 + 8'(2 * i)), random_bary(), 0);
+    wait_intake_empty(400);
+    fb_divergence_pattern = 1'b0;
+    wait_cycles(4);
+    fb_pattern = 1'b1;
+    for (int i = 0; i < 60; i++)
+      push_beat(random_quad(8'hC0 + 8'(2 * i)), random_bary(), random_quad(8'hC1 + 8'(2 * i)), random_bary(), 0);
+    wait_intake_empty(400);
+    fb_pattern = 1'b0;
+    wait_cycles(4);
+    set_feedback(16'h0000, 16'h0000);
+    drain(1000);
+
+    // draws at every edge while the core copy changes mode
+    mode_change_window(2'd0, over, under);
+    mode_change_window(2'd3, over, under);
+    mode_change_window(2'd2, over, under);
+    mode_change_window(2'd3, over, under);
+    mode_change_window(2'd1, over, under);
+    mode_change_window(2'd3, over, under);
+    mode_change_window(2'd2, under, over);
+    mode_change_window(2'd3, under, over);
   endtask
 
   task automatic test_random();
@@ -1608,6 +1969,7 @@ module wdu_tb;
       "short_reset": test_short_reset();
       "thresholds": test_thresholds();
       "random": test_random();
+      "mode3": test_mode3();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     drain(3000);
