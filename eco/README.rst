@@ -123,7 +123,10 @@ Trial
 ``eco/trial.patch`` takes one spare buffer into a long net of
 revision B and keeps the function. It was applied and signed off to try the
 stage before a change needs it. The trial layout is not handed off or
-released. Its figures, the nets and layers it changed and its sign-off are
+released. Since release 1.3, which signs off a real change,
+``make signoff`` no longer runs the trial; ``make signoff-eco-trial`` still
+does, and ``make signoff`` still runs the stage's refusal cases (``make
+eco-patch-cases``). Its figures, the nets and layers it changed and its sign-off are
 in the run record *Metal-only ECO trial on revision B*.
 
 A real change
@@ -132,28 +135,85 @@ A real change
 A real change of function is made in this order.
 
 1. The RTL change is written as a patch in this folder, and a make rule of
-   the change applies it to a copy of ``rtl/``, so that the frozen design's RTL and scripts stay
-   as they are and make still rebuilds its database.
-2. The locked testbench runs on the patched copy, with a directed test of
-   the change added as a patch of its own, and the copy is synthesized. That
-   netlist is the change's reference for equivalence.
+   the change applies it to a copy of ``rtl/``, so that the frozen design's
+   RTL and scripts stay as they are and make still rebuilds its database.
+2. The testbench and its reference model take both functions, the changed
+   one under a bench define of the design, with directed tests of the
+   change that must fail on the base RTL. The copy is synthesized at the
+   base's period, and that netlist is the change's reference for
+   equivalence.
 3. No tool computes the metal patch. It is written by hand from the
    difference between the new netlist and the base's: the changed
    registers' input cones are rebuilt from spares near them, with ``use``,
    ``untie``, ``disconnect``, ``connect`` and ``net`` statements, and the
    cells that drop out are left in place with their outputs unloaded.
 4. The change gets its own sign-off configuration, a copy of the trial's
-   with ``files.synth`` pointing at the new netlist and ``[frozen]``
-   against the base's final database. It keeps the base layers, pins,
-   outline, ports and pin order, and ``layers`` lists the layers that its
-   own stage report does not show as touched. It drops ``logic``, which a
-   change of function breaks by definition and which the equivalence with
-   the new netlist covers, and drops ``clock_tree`` or lists under
-   ``except``, with the reason, a spare flip-flop whose clock pin moves to
-   another leaf. The bench, the equivalence and every layout and timing
-   check then run on the changed layout.
+   with ``design`` naming the changed design, ``files.synth`` pointing at
+   the new netlist and ``[frozen]`` against the base's final DEF. It keeps
+   the base layers, pins, outline, ports and pin order, and ``layers``
+   lists the layers that its own stage report does not show as touched. It
+   drops ``logic``, which a change of function breaks by definition and
+   which the equivalence with the new netlist covers, and drops
+   ``clock_tree`` or lists under ``except``, with the reason, a spare
+   flip-flop whose clock pin moves to another leaf. The bench, the
+   equivalence and every layout and timing check then run on the changed
+   layout.
 5. A spare flip-flop that joins a chain changes that chain's length, so the
    scan chain table and the shift simulation take the new chain.
+
+Width mode 3 on divergence alone (release 1.3)
+----------------------------------------------
+
+The first real change makes width mode 3 decide on divergence alone
+(specification, *Late change: width mode 3 on divergence alone*), on
+revision B and on the 1 GHz grade. Its files are these.
+
+=============================== ==============================================================
+File                            Content
+=============================== ==============================================================
+``mode3_rtl.patch``             the RTL patch; ``make mode3-rtl`` applies it to a copy in
+                                ``build/mode3/rtl``, and ``make mode3-synth`` (with
+                                ``GRADE=1GHZ`` for the grade) synthesizes the copy
+``revb/mode3.patch``            the metal patch on revision B's base; its layout is built in
+                                ``build/wdu_revb_eco_mode3``
+``1ghz/mode3.patch``            the metal patch on the grade's base, built in
+                                ``build/wdu_1ghz_eco_mode3``
+``base_release_1_2.sha256``     checksums of both bases' final database, DEF and netlist
+                                rebuilt at release 1.2's commit
+=============================== ==============================================================
+
+Revision B and the grade have different netlists, so each has its own
+patch, but the cone is the same in both. The width register
+``u_width_select.next_wave64`` takes its D input from an ``AO331`` whose
+terms merge bit 15 of both comparators with the mode bits, so no net holds
+"divergence >= threshold". The two functions differ only where mode 3
+meets divergence under its threshold, so each patch puts
+
+   D = D(base) | (mode == 3 & divergence < threshold)
+
+on the register from five spares of the group beside the selector: a NOR2
+decodes mode 3 from the mode register's inverted outputs, an OR2 gives
+``!divergence[15] | threshold[15]``, an AND2 joins the two, and an AOI21
+with an INV ORs that term, ANDed with the comparator's ``AO332`` output, into
+the base D. The ``AO332`` output is "divergence < threshold" wherever
+``divergence[15] <= threshold[15]``, which ``scripts/cone_analysis.py``
+finds by simulation, so the AND with the bit-15 term rebuilds the
+comparison. No cell drops out: the base D stays on the AOI21. The script
+also holds each patched cone to the changed function before the stage
+runs::
+
+   python3 scripts/cone_analysis.py build/wdu_revb/final.v \
+     $FLOW_HOME/platforms/asap7/lib/NLDM --patch eco/revb/mode3.patch --expect changed
+
+``make signoff-mode3`` (with ``GRADE=1GHZ`` for the grade) builds the base,
+holds it to its hand-off and to release 1.2's checksums, applies the patch,
+runs the sign-off (``signoff/wdu_revb_eco_mode3.toml`` or
+``signoff/wdu_1ghz_eco_mode3.toml``), proves the final netlist equal to the
+changed RTL and different from the base RTL (``make eco-equivalence``),
+runs the project's own checks of the changed layout (``make
+own-checks-eco``) and writes its hand-off folder, which adds the metal
+patch and the changed RTL. The run record *Late change of width mode 3*
+gives the figures.
 
 Known weaknesses
 ----------------

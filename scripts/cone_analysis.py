@@ -7,7 +7,11 @@ of u_width_select.next_wave64's D pin back to registers and ports, names the
 nets of the cone that equal a comparison of the width selector, and holds
 the D function, before and after the patch, to the base or the changed
 function of width mode 3 by simulation of the cone on sampled register
-values. It exits 1 if the function asked for by --expect is not met.
+values, with rows at the comparators' edges added to the random ones. A
+patch may move no pin of a cell that is not a spare other than the
+register's D. It exits 1 if the function asked for by --expect is not met.
+This is a check of the patch before the route, by simulation; the proof of
+the whole netlist is the equivalence check.
 
 usage: cone_analysis.py NETLIST LIB_DIR [--patch PATCH] [--expect base|changed]
                         [--samples N] [--seed S]
@@ -78,7 +82,9 @@ def clean(name):
 
 # the patch, applied to the netlist model
 
-def apply_patch(instances, path, functions):
+def apply_patch(instances, path, functions, target):
+    """Applies the patch to the netlist model. Of the cells that are not
+    spares, only the width register's D pin may move."""
     for number, line in enumerate(open(path), 1):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -86,6 +92,8 @@ def apply_patch(instances, path, functions):
         keyword = words[0]
         if keyword in ("use", "net"):
             continue
+        if keyword in ("disconnect", "connect") and not words[1].startswith("spare_") and (words[1], words[2]) != (target, "D"):
+            sys.exit(f"cone: FAIL, line {number} of {path} moves {words[1]}/{words[2]}, which is not the D pin of {target}")
         if keyword == "untie":
             instances[words[1]][1][words[2]] = ""
         elif keyword == "disconnect":
@@ -129,9 +137,23 @@ def cone(instances, driver, functions, net, seen, order):
 # sampled register values, with thresholds near the feedback so that
 # equal high bits are common
 
+def corner_rows():
+    """Rows at the comparators' edges: bit 15 apart with the low bits equal,
+    and the ends of the range, in every mode."""
+    pairs = [(0, 0), (0, 0xFFFF), (0xFFFF, 0), (0xFFFF, 0xFFFF), (0x8000, 0x7FFF), (0x7FFF, 0x8000)]
+    for low in (0x0000, 0x0001, 0x4000, 0x7FFF, 0x2A5A):
+        pairs += [(low, low | 0x8000), (low | 0x8000, low)]
+    rows = []
+    for mode in range(4):
+        for div, div_t in pairs:
+            for occ, occ_t in pairs:
+                rows.append({"reset": 0, "mode": mode, "div": div, "div_t": div_t, "occ": occ, "occ_t": occ_t})
+    return rows
+
+
 def samples(count, seed):
     rng = random.Random(seed)
-    rows = []
+    rows = corner_rows()
     for index in range(count):
         row = {"reset": int(rng.random() < 0.05), "mode": rng.randrange(4)}
         for value, threshold in (("div", "div_t"), ("occ", "occ_t")):
@@ -225,7 +247,11 @@ def main():
         sys.exit(f"cone: FAIL, {len(flops)} registers named {TARGET}")
     flop = flops[0]
     if args.patch:
-        apply_patch(instances, args.patch, functions)
+        before = dict(instances[flop][1])
+        apply_patch(instances, args.patch, functions, flop)
+        moved = [pin for pin in set(before) | set(instances[flop][1]) if pin != "D" and before.get(pin) != instances[flop][1].get(pin)]
+        if moved:
+            sys.exit(f"cone: FAIL, the patch moves {', '.join(sorted(moved))} of {flop}")
     driver = drivers(instances, functions)
     d_net = instances[flop][1].get("D")
     if not d_net:
@@ -250,7 +276,8 @@ def main():
     values = evaluate(instances, driver, functions, order, leaves, rows)
     references = reference(rows, None)
 
-    print(f"cone: {flop}/D is {d_net}, {len(order)} gates, {len(leaves)} register outputs, {len(rows)} samples")
+    print(f"cone: {flop}/D is {d_net}, {len(order)} gates, {len(leaves)} register outputs, "
+          f"{len(rows)} samples ({len(corner_rows())} of them at the comparators' edges)")
     if not args.quiet:
         for net in order:
             name, pin = driver[net]

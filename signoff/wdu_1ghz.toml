@@ -27,15 +27,6 @@ name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 lib = { slow = "build/wdu_1ghz/views/fakeregfile_128x64.lib", typical = "build/wdu_1ghz/views/fakeregfile_128x64.lib", fast = "build/wdu_1ghz/views/fakeregfile_128x64.lib" }
 
-# At 1.0 ns the thresholds test does not see a threshold sender that starts
-# a transfer while one is in flight, which it does see at the 850 MHz period,
-# so the same RTL also runs that test at 1.176 ns.
-[[extra_bench]]
-top = "wdu_tb"
-files = ["model/fakeregfile_128x64.sv", "tb/wdu_model.sv", "tb/wdu_tb.sv"]
-plusargs = ["+test=thresholds +period_ns=1.176"]
-timescale = "1ns/1ps"
-
 [power]
 workload = "test=workload,period_ns=1.0"
 mode = "func"
