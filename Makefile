@@ -113,7 +113,7 @@ export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
 .PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial eco-base-check spare-check spare-check-case eco-patch-cases
-.PHONY: mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone
+.PHONY: mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -672,7 +672,7 @@ mode3-bench-must-fail:
 	@mkdir -p build/mode3
 	python3 -c 'import json; d = json.load(open("design_mode3.json")); d["files"] = json.load(open("design.json"))["files"]; \
 	  d["bench"]["plusargs"] = ["+test=mode3"]; json.dump(d, open("build/mode3/design_base_rtl.json", "w"), indent=2)'
-	sed -e 's|^design = .*|design = "build/mode3/design_base_rtl.json"|' -e 's|^name = .*|name = "wdu_mode3_bench_on_base_rtl"|' \
+	sed -e 's|^design = .*|design = "build/mode3/design_base_rtl.json"|' -e '0,/^name = /s|^name = .*|name = "wdu_mode3_bench_on_base_rtl"|' \
 	  $(MODE3_CONFIG_REVB) > build/mode3/bench_on_base_rtl.toml
 	@if signoff run build/mode3/bench_on_base_rtl.toml --only bench --out $(MODE3_MUST_FAIL_OUT) > build/mode3/bench_on_base_rtl.log 2>&1; then \
 	  cat build/mode3/bench_on_base_rtl.log; echo "mode3 bench on the base RTL: FAIL, it passed and must fail"; exit 1; \
@@ -704,6 +704,22 @@ mode3-cone:
 	    || { echo "mode3 cone: FAIL, $(MODE3_CONE_CASE) failed for another reason"; exit 1; }; \
 	  echo "mode3 cone: $(MODE3_CONE_CASE) fails, as it must"; \
 	fi
+
+# The changed layout's GDS against its base's, layer by layer: only the
+# routing metals and the vias between them (the kit's layer map, M1 to M9 and
+# V1 to V9, drawing datatype) may differ, and the layers that changed are
+# printed. The cells, fill, diffusion, poly and implants must be identical.
+GDS_ROUTING_LAYERS = 19/0 20/0 30/0 40/0 50/0 60/0 70/0 80/0 90/0 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0 95/0
+ifneq ($(ECO_PATCH),)
+eco-gds-layers: $(BUILD)/final.gds
+	test -s $(ECO_BASE_BUILD)/final.gds || $(MAKE) gds $(ECO_BASE_MAKE) BUILD=$(ECO_BASE_BUILD) ECO_PATCH=
+	klayout -zz -r scripts/gds_layer_diff.py -rd a=$(ECO_BASE_BUILD)/final.gds -rd b=$(BUILD)/final.gds \
+	  -rd allowed="$(GDS_ROUTING_LAYERS)" > $(BUILD)/logs/gds_layers.log 2>&1 || { tail -n 5 $(BUILD)/logs/gds_layers.log; exit 1; }
+	grep '^gds layers:' $(BUILD)/logs/gds_layers.log
+else
+eco-gds-layers:
+	@echo "$@: FAIL, run with ECO_PATCH"; exit 1
+endif
 
 # The changed layout's final netlist against the changed RTL, which must
 # pass, the base layout's against the base RTL, which must pass with the
@@ -755,14 +771,15 @@ endif
 # The change of width mode 3 on revision B, or with GRADE=1GHZ on the grade:
 # the base's final layout, the metal patch with its GDS and views, the
 # changed RTL's synthesis, then the base against its hand-off and against
-# release 1.2, the sign-off, the equivalence, the project's own checks and
-# the hand-off folder. Each runs, and any failure fails the target at the end.
+# release 1.2, the cone check, the sign-off, the equivalence, the GDS
+# against the base's, the project's own checks and the hand-off folder.
+# Each runs, and any failure fails the target at the end.
 MODE3_CONFIG_REVB = signoff/wdu_revb_eco_mode3.toml
 MODE3_BASE_MAKE = $(MAKE) $(if $(filter 1GHZ,$(GRADE)),GRADE=1GHZ BUILD=build/wdu_1ghz,REVISION=B BUILD=build/wdu_revb) ECO_PATCH=
 MODE3_BUILD = build/$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,wdu_revb)_eco_mode3
 MODE3_MAKE = $(MAKE) $(if $(filter 1GHZ,$(GRADE)),GRADE=1GHZ,REVISION=B) ECO_PATCH=$(MODE3_PATCH) BUILD=$(MODE3_BUILD)
 signoff-mode3:
-	$(MODE3_BASE_MAKE) final
+	$(MODE3_BASE_MAKE) final gds
 	rm -rf $(MODE3_BUILD) $(MODE3_RTL_DIR) $(MODE3_SYNTH_DIR)
 	$(MAKE) mode3-synth
 	$(MODE3_MAKE) eco-metal views
@@ -772,6 +789,7 @@ signoff-mode3:
 	$(MAKE) mode3-cone || failed=$$((failed + 1)); \
 	signoff run $(MODE3_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) eco-equivalence || failed=$$((failed + 1)); \
+	$(MODE3_MAKE) eco-gds-layers || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) own-checks-eco || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) enable-report handoff || failed=$$((failed + 1)); \
 	echo "sign-off of the change of width mode 3 on $(notdir $(MODE3_BUILD)): $$failed failed"; \

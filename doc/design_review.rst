@@ -383,3 +383,91 @@ Review of the spare cells and the metal-only stage
      - The grade carries 64 groups, 3.2% of its cells. The trial's sign-off
        target holds revision B's final database to the hand-off manifest.
      - ``make spare-check GRADE=1GHZ``; ``make eco-base-check``
+
+Review of the change of width mode 3
+------------------------------------
+
+A reviewer who had no part in the change read the cone analysis, both metal
+patches, the RTL patch, the equivalence runs, the sign-off configurations
+and the make targets of the change, and ran the cone check on five wrong
+patches, the equivalence on the base layouts and on one wrong patch, a
+comparison of each changed DEF with its base, and the scan shift and reset
+simulations of the changed netlists. The bench, coverage, mutants, gate
+simulation and the whole sign-off were left to the change's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - The grade's configuration dropped the extra bench at 1.176 ns with
+       nothing on record that the thresholds run reaches the in-flight case
+       at 1.0 ns.
+     - serious
+     - The thresholds run's in-flight phase is run with the sender fault
+       planted at both periods, and the grade's mutant check is run
+       without the extra bench; both are recorded.
+     - record *Late change of width mode 3*, sections Bench and Mutant 14
+   * - R6-2
+     - The changed layouts' configurations were untracked while ``make
+       ci`` already named them, so CI on a fresh clone would fail.
+     - serious
+     - Committed with the bench, before any run of record.
+     - the release run's ``make ci``
+   * - R6-3
+     - The cone check ran under no make target and had no failing case.
+     - minor
+     - ``make mode3-cone`` runs it on each base, with and without the
+       patch, and on revision B with a patch that leaves out the bit-15
+       term, which must fail; ``make signoff-mode3`` runs it.
+     - ``tests/cases/eco/mode3_no_bit15.patch``
+   * - R6-4
+     - The cone check's 20,000 random rows held none with the low 15 bits
+       equal and bit 15 apart, and a patch that also moved the register's
+       scan enable passed it.
+     - minor
+     - 1,024 rows at the comparators' edges are added, and a patch that
+       moves any pin of a cell that is not a spare, other than the
+       register's D, is refused.
+     - ``make mode3-cone``; the reviewer's patch with the scan enable moved
+   * - R6-5
+     - The nine directed points of ``test=mode3`` could not tell the patch
+       from one without the bit-15 term.
+     - minor
+     - Four points with divergence and its threshold apart in bit 15 and
+       occupancy over are added.
+     - ``test=mode3`` on the netlist of the wrong patch fails at both
+       periods (record, section Bench)
+   * - R6-6
+     - The failing equivalence against the base RTL had no control: it
+       could fail for a reason other than the change.
+     - minor
+     - ``make eco-equivalence`` first proves the base layout equal to the
+       base RTL with the same settings.
+     - ``make eco-equivalence``
+   * - R6-7
+     - On the grade the router took three of the patched nets up to M5
+       and M6 for runs of under 9 um, so 11 mask layers change against 7
+       on revision B.
+     - minor
+     - Not fixed. A cap at M4 in the detailed route left 5,515
+       violations, and a global-route adjustment of M5 to M7 did not keep
+       the nets off them. Listed as a weakness.
+     - record, section Metal patches
+   * - R6-8
+     - The change's target did not clear the changed RTL and its
+       synthesis, the release checksums left out the parasitics, the
+       must-fail bench took any failure, and the RTL patch applied with
+       fuzz.
+     - minor
+     - ``make signoff-mode3`` removes both folders first, the checksums
+       hold ``final.spef`` too, the must-fail bench asks for a descriptor
+       of wave32 where wave64 is due, and the patch applies with
+       ``--fuzz=0``.
+     - ``make signoff-mode3``; ``make mode3-bench-must-fail``
+
