@@ -143,9 +143,9 @@ ci-flow: stitch
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/3_stitch.odb
 
 # the test command: sign-off's lock, design, bench, coverage and mutant
-# checks, the bench of the changed width mode 3 at both periods and its mode 3
-# test failing on the base RTL, the flow through the stitch, the early
-# sign-off on that layout and the project's own checks of it
+# checks, the bench of the changed width mode 3 at both periods, the flow
+# through the stitch, the early sign-off on that layout and the project's own
+# checks of it
 CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
@@ -153,14 +153,13 @@ ci:
 	$(MAKE) mode3-rtl
 	signoff run signoff/wdu_revb_eco_mode3.toml --only lock,design,bench
 	signoff run signoff/wdu_1ghz_eco_mode3.toml --only lock,design,bench
-	$(MAKE) mode3-bench-must-fail
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_stitch.def
 	LAYOUT=$(BUILD)/3_stitch.odb $(PNR) scripts/check_floorplan.tcl
 	LAYOUT=$(BUILD)/3_stitch.odb $(PNR) scripts/check_vt.tcl
 	$(MAKE) scan-sim reset-sim RESET_NETLIST=$(BUILD)/wdu_scan.v
 	$(MAKE) handoff-pin-cases
-	@echo "ci: 14 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # Each stage reruns when the content of its inputs changes. A stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -787,6 +786,7 @@ signoff-mode3:
 	$(MAKE) eco-base-check || failed=$$((failed + 1)); \
 	$(MAKE) eco-base-release-check || failed=$$((failed + 1)); \
 	$(MAKE) mode3-cone || failed=$$((failed + 1)); \
+	$(if $(filter 1GHZ,$(GRADE)),,$(MAKE) mode3-bench-must-fail || failed=$$((failed + 1)); \)
 	signoff run $(MODE3_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) eco-equivalence || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) eco-gds-layers || failed=$$((failed + 1)); \

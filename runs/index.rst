@@ -445,6 +445,26 @@ that decided something follow the table.
      - 0
      - 8,821
      - release_1_2
+   * - width mode 3 change on revision B, partial sign-off
+     - after 78ded53
+     - sign-off, logic to decks
+     - +171.2
+     - 0
+     - +8.5
+     - 
+     - 0
+     - 8,821
+     - mode3_change
+   * - width mode 3 change on the 1 GHz grade, partial sign-off
+     - after 78ded53
+     - sign-off, logic to decks
+     - +57.4
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 8,515
+     - mode3_change
 
 .. toctree::
 
@@ -467,3 +487,4 @@ that decided something follow the table.
    spare_cells
    eco_trial
    release_1_2
+   mode3_change
