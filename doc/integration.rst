@@ -192,3 +192,80 @@ sign-off's DRC, LVS and electrical checks passed with them. The grade's
 timing models are written as for the revisions, at 1.0 ns, and cover the
 functional mode only.
 
+
+Release 1.3: width mode 3 changed in metal
+------------------------------------------
+
+In release 1.3 width mode 3 decides on divergence alone in revision B and
+in the 1 GHz grade (*WDU specification*, section *Late change: width mode 3
+on divergence alone*). The change is made in metal on the base layers of
+release 1.2, with spare cells, so the cells, the fill and every layer below
+the routing are those of release 1.2. Revision A has no spare cells and
+keeps the base function; a late change of revision A needs new base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - width mode 3
+     - hand-off folder
+     - sign-off
+   * - revision A
+     - base: a second code for auto
+     - ``build/wdu/handoff``
+     - ``signoff/wdu.toml``
+   * - revision B, release 1.3
+     - changed: divergence alone
+     - ``build/wdu_revb_eco_mode3/handoff``
+     - ``signoff/wdu_revb_eco_mode3.toml``
+   * - 1 GHz grade, release 1.3
+     - changed: divergence alone
+     - ``build/wdu_1ghz_eco_mode3/handoff``
+     - ``signoff/wdu_1ghz_eco_mode3.toml``
+   * - revision B and the grade, release 1.2 (the base layers)
+     - base
+     - ``build/wdu_revb/handoff``, ``build/wdu_1ghz/handoff``
+     - ``signoff/wdu_revb.toml``, ``signoff/wdu_1ghz.toml``
+
+The top takes the changed folders for revision B and the grade. Each holds
+the changed views (GDS, abstract, timing models, parasitics, netlist,
+constraints, database and DEF), the metal patch (``mode3.patch``), the
+changed design's RTL in ``rtl/``, made by ``make mode3-rtl`` from ``rtl/``
+and the RTL patch as its ``GENERATED.txt`` says, and the spare list, in
+which the five spares that the change takes are marked in use, all under
+the folder's manifest. Pins, outline, frame, layers, feed points, clocks
+and outside delays are those of release 1.2.
+
+GDS layers that differ from release 1.2, by the kit's layer map, found by
+XOR of every layer of the changed GDS with the base's (``make
+eco-gds-layers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - GDS layers changed
+     - masks
+   * - revision B
+     - M2 (20/0), M3 (30/0), M4 (40/0), V1 (21/0), V2 (25/0), V3 (35/0)
+     - 6
+   * - 1 GHz grade
+     - M2 to M6 (20/0, 30/0, 40/0, 50/0, 60/0), V1 to V5 (21/0, 25/0,
+       35/0, 45/0, 55/0)
+     - 10
+
+The base layers were shown identical in three ways. Every other GDS layer,
+the cells' diffusion, poly, implant and M1 layers and the fill among them,
+has no differing shape. The sign-off's frozen check holds the changed
+layout's cells, places and fill to release 1.2's final DEF (``base_layers``)
+and its wires and vias to them on the layers above the change (V4 to M7 in
+revision B, V6 and M7 in the grade). And the base that the patch is applied
+to is release 1.2's: its final database, DEF, netlist and parasitics have the
+checksums of a rebuild at release 1.2's commit
+(``eco/base_release_1_2.sha256``, ``make eco-base-release-check``).
+
+The change does not move any figure of the table in *1 GHz grade* above:
+setup, hold, power and drop of each changed layout are those of its base
+(run record *Late change of width mode 3*, and *Release 1.3* for the
+release run's figures).
+

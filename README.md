@@ -10,7 +10,9 @@ delivered in two revisions: revision A, and revision B, which gives up a
 testbench is closed at 1.0 ns in revision B's outline with revision B's pins,
 so that it can take revision B's place in the top. Revision B and the grade
 carry spare cells in their base layers, and a metal-only ECO stage
-(`flow/eco_metal.tcl`, `eco/`) uses them for a late change. The
+(`flow/eco_metal.tcl`, `eco/`) uses them for a late change. The first such
+change, in which width mode 3 decides on divergence alone, is made in metal
+on revision B and on the grade; revision A keeps the base function. The
 specification, interface, design review and integration notes are in `doc/`.
 
 ![routed block, cells and macros](doc/wdu_layout.png)
@@ -19,9 +21,33 @@ Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
 [doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Both mark the spare
 cells in green.
 
+## Since release 1.2: width mode 3 on divergence alone
+
+Width mode 3, a second code for auto, becomes divergence-only auto: a new
+draw gets wave32 if divergence is at or above its threshold, else wave64
+(specification, *Late change: width mode 3 on divergence alone*). The change
+is made in metal alone on the release 1.2 base layers of revision B and the
+1 GHz grade, with five spare cells each; revision A keeps the base function.
+
+| layout | width mode 3 | built from |
+|---|---|---|
+| revision A | base (auto) | `rtl/` |
+| revision B and the grade, release 1.2 base layers | base (auto) | `rtl/` |
+| revision B and the grade, changed layouts | divergence alone | the base layers with `eco/revb/mode3.patch` or `eco/1ghz/mode3.patch` |
+| reference of the changed layouts | divergence alone | `rtl/` with `eco/mode3_rtl.patch`, applied by `make mode3-rtl` to a copy |
+
+The bench and model cover both functions, the changed one under the bench
+define `WDU_MODE3_DIVERGENCE`, with a new run `test=mode3` that fails on the
+base RTL, and the `thresholds` run now catches mutant 14 at 1.0 ns, so the
+grade's configuration no longer runs it at 1.176 ns as an extra bench.
+`make signoff-mode3` (with `GRADE=1GHZ` for the grade) signs off a changed
+layout from its base. The runs before the release, the cone analysis, the
+patches and their figures are in `runs/mode3_change.rst`, and the review of
+the change in the design review (R6-1 to R6-8).
+
 ## Release 1.2
 
-Release 1.2 is commit 7b294e7 (tag `release-1.2`). It puts spare cells into
+Release 1.2 is commit 7b294e7. It puts spare cells into
 the base layers of revision B and the 1 GHz grade and adds the metal-only
 ECO stage, and keeps revision A as released in 1.1. Revision B carries 32
 groups of 17 spares (544 spares, 1.4% of its cells, 59.7 um2) and the grade
@@ -41,10 +67,10 @@ hand-off folders (record `runs/release_1_2.rst`). Revision A's final DEF and
 netlist are byte for byte release 1.1's. The figures below come from that
 run and are in `runs/signoff.csv`.
 
-Release 1.1 was commit ec09e01 (tag `release-1.1`), which added the 1 GHz
-grade without spares (record `runs/release_1_1.rst`). Release 1.0 was commit
-c23b246 (tag `release-1.0`), with revisions A and B at 850 MHz (record
-`runs/release_1_0.rst`).
+Release 1.1 was commit ec09e01, which added the 1 GHz grade without spares
+(record `runs/release_1_1.rst`). Release 1.0 was commit c23b246, with
+revisions A and B at 850 MHz (record `runs/release_1_0.rst`). Releases are
+named by commit; the repository holds no release tags.
 
 Closed: all three configurations and the metal-only trial are signed off.
 The spares and the trial are recorded in `runs/spare_cells.rst` and
@@ -137,11 +163,21 @@ and left alone:
 - The grade's routed ECO adds about 660 hold buffers and routes about 1,500
   nets again (revision B's, with its spares, 530 and about 2,000), probably because routed wires take hold from inputs that
   passed on the tree stage's estimate.
-- At 1.0 ns the bench's `thresholds` test misses a threshold sender that
-  starts a transfer while one is in flight (mutant 14 of the draw), which it
-  catches at 1.176 ns. The bench is locked, so the grade's configuration
-  also runs that test at 1.176 ns as an extra bench; a directed test that
-  does not rest on the period was not written.
+- A threshold sender that starts a transfer during a ring reset, but not
+  while one is in flight (`!ring_reset` left out of its start), passes the
+  bench: at the ports it can at most apply the reset set, which the
+  specification allows, and zero-delay simulation shows no torn word. The
+  bench's sender checks run one pass with the clk low phase stretched past a
+  ring period, slower than the specified core period, which a synchronous
+  design allows (`runs/mode3_change.rst`, Mutant 14).
+- The width mode 3 change needs six masks on revision B (M2 to M4, V1 to
+  V3) and ten on the grade, where the router took three short patched nets
+  up to M5 and M6; neither a cap at M4 in the detailed route nor a global
+  route adjustment kept them lower.
+- The cone check of the metal patches samples 21,024 register values; the
+  proof of the changed layouts is the equivalence check. The bench checks
+  the mode change under the edge *a* - 1 rule only as far as the ports show
+  it, within one edge for a change to wave64 and within 8 for one to wave32.
 - The grade's delay cells (`HB1xp67` to `HB4xp67`) are among the `xp` and
   `x1p` cells that the kit's own flow bars to ease congestion (*ASAP7
   platform configuration* of OpenROAD-flow-scripts, section on cells not to
@@ -189,7 +225,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the 1 GHz grade's lock, design and bench checks with the bench at
-1.0 ns, the flow through global placement and the scan stitch, the
+1.0 ns, the same three checks of the changed width mode 3 design at 1.176 ns
+and at 1.0 ns, the flow through global placement and the scan stitch, the
 equivalence proof of the stitched netlist against the RTL, the early sign-off
 on that layout, the floorplan and Vt checks, the scan shift simulation, the
 four-state reset simulation and the hand-off pin check's own cases.
@@ -198,10 +235,16 @@ four-state reset simulation and the hand-off pin check's own cases.
 runs the whole sign-off, the project's own checks (`make own-checks`), the
 scan enable report and the hand-off folder, for revision A, then for
 revision B (`make signoff-revb`, or any stage with `REVISION=B`), then for
-the 1 GHz grade (`make signoff-1ghz`, or any stage with `GRADE=1GHZ`), and
-last for the metal-only trial on revision B (`make signoff-eco-trial`),
-which also holds its base to the hand-off, runs the spare check and applies
-the bad patches of `tests/cases/eco/`, each of which must be refused. `make
+the 1 GHz grade (`make signoff-1ghz`, or any stage with `GRADE=1GHZ`), then
+for the width mode 3 change on revision B and on the grade (`make
+signoff-mode3`, with `GRADE=1GHZ` for the grade), which also holds the base
+to its hand-off and to release 1.2's checksums, checks the patched cone,
+proves the changed layout equal to the changed RTL and different from the
+base RTL, compares its GDS with the base's layer by layer, runs the own
+checks and writes its hand-off folder, and last applies the bad patches of
+`tests/cases/eco/`, each of which must be refused. The function-neutral
+trial on revision B (`make signoff-eco-trial`) is no longer part of `make
+signoff`. `make
 eco-metal ECO_PATCH=eco/NAME.patch` applies a patch to revision B (or, with
 `GRADE=1GHZ`, to the grade) in a folder of its own,
 `build/wdu_revb_eco_NAME` (or `build/wdu_1ghz_eco_NAME`), and `make
