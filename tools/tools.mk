@@ -59,3 +59,18 @@ eqcheck:
 # tool-neutral name of the equivalence target for the top Makefile
 .PHONY: equivalence
 equivalence: eqcheck
+
+# exported: a must-fail proof, which passes only where the check finds a
+# difference between EQ_NETLIST and the RTL; equality, a time-out or a check
+# that cannot run fails it
+.PHONY: equivalence-differs
+equivalence-differs:
+	@mkdir -p $(dir $(EQ_DIR))
+	@if $(MAKE) --no-print-directory eqcheck > $(EQ_DIR).log 2>&1; then \
+	  echo "equivalence: FAIL, $(EQ_NETLIST) equals the RTL, and must differ"; exit 1; \
+	fi; \
+	grep -E 'Found difference|Verdict' $(EQ_DIR).log | tail -n 2; \
+	if ! grep -q 'differs from the RTL' $(EQ_DIR).log; then \
+	  tail -n 3 $(EQ_DIR).log; echo "equivalence: FAIL, the check against the RTL ended without a difference"; exit 1; \
+	fi; \
+	echo "equivalence: $(EQ_NETLIST) differs from the RTL, as it must"
