@@ -3,7 +3,7 @@
 GRADE ?= 850MHZ
 ifeq ($(GRADE),1GHZ)
 SYNTH_DIR = build/wdu_1ghz/synth
-EQ_DIR = build/wdu_1ghz/eqcheck
+EQ_DIR = build/wdu_1ghz/equivalence
 CORE_PERIOD = 1000
 export CORE_PERIOD
 else ifneq ($(GRADE),850MHZ)
@@ -728,18 +728,13 @@ endif
 ifeq ($(ECO_NAME),mode3)
 eco-equivalence: $(BUILD)/final.odb
 	$(MAKE) mode3-synth
-	$(MAKE) equivalence DESIGN_JSON=$(MODE3_DESIGN) SYNTH_DIR=$(MODE3_SYNTH_DIR) EQ_NETLIST=$(BUILD)/final.v EQ_DIR=$(BUILD)/eqcheck
+	$(MAKE) equivalence DESIGN_JSON=$(MODE3_DESIGN) SYNTH_DIR=$(MODE3_SYNTH_DIR) EQ_NETLIST=$(BUILD)/final.v \
+	  EQ_DIR=$(BUILD)/equivalence/changed_rtl
 	$(MAKE) equivalence DESIGN_JSON=design.json SYNTH_DIR=$(BASE_SYNTH_DIR) EQ_NETLIST=$(ECO_BASE_BUILD)/final.v \
-	  EQ_DIR=$(BUILD)/eqcheck_base_layout
-	@if $(MAKE) equivalence DESIGN_JSON=design.json SYNTH_DIR=$(BASE_SYNTH_DIR) EQ_NETLIST=$(BUILD)/final.v \
-	  EQ_DIR=$(BUILD)/eqcheck_base > $(BUILD)/logs/eqcheck_base.log 2>&1; then \
-	  echo "eco equivalence: FAIL, $(BUILD)/final.v equals the base RTL, so the change is not in the layout"; exit 1; \
-	fi; \
-	grep -E 'Verdict|difference|FAILED' $(BUILD)/logs/eqcheck_base.log | tail -n 4; \
-	if ! grep -q 'differs from the RTL' $(BUILD)/logs/eqcheck_base.log; then \
-	  echo "eco equivalence: FAIL, the check against the base RTL ended without a difference"; exit 1; \
-	fi; \
-	echo "eco equivalence: PASS, $(BUILD)/final.v equals the changed RTL and differs from the base RTL, which $(ECO_BASE_BUILD)/final.v equals"
+	  EQ_DIR=$(BUILD)/equivalence/base_layout
+	$(MAKE) equivalence-differs DESIGN_JSON=design.json SYNTH_DIR=$(BASE_SYNTH_DIR) EQ_NETLIST=$(BUILD)/final.v \
+	  EQ_DIR=$(BUILD)/equivalence/base_rtl
+	@echo "eco equivalence: PASS, $(BUILD)/final.v equals the changed RTL and differs from the base RTL, which $(ECO_BASE_BUILD)/final.v equals"
 else
 eco-equivalence:
 	@echo "$@: FAIL, run with ECO_PATCH=$(MODE3_PATCH)"; exit 1

@@ -767,7 +767,7 @@ Everything else stays as specified: modes 0, 1 and 2, the reset width
 the width computed from the feedback registers and the thresholds as they
 stood after edge *a* - 1 of its first quad, and a width that is fixed for the
 whole draw. A change of mode by a ring write reaches the core's copy as any
-threshold write does (*WDU interface*, section on the ring registers), so a
+threshold write does (*WDU interface*, section *Ring registers*), so a
 draw takes the mode that the core's copy held after edge *a* - 1.
 
 The two functions differ only in mode 3 with occupancy at or above its

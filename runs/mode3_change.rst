@@ -283,16 +283,16 @@ Equivalence
      - 1 GHz grade
    * - changed final netlist
      - changed RTL
-     - EQUIVALENT (exit 0)
-     - EQUIVALENT (exit 0)
+     - proved equal
+     - proved equal
    * - base final netlist (control)
      - base RTL
-     - EQUIVALENT (exit 0)
-     - EQUIVALENT (exit 0)
+     - proved equal
+     - proved equal
    * - changed final netlist
      - base RTL
-     - NOT-EQUIVALENT (exit 1), first at ``desc_data[13]``
-     - NOT-EQUIVALENT (exit 1), first at ``desc_data[10]``
+     - differs; the first output found to differ is ``desc_data[13]``
+     - differs; the first output found to differ is ``desc_data[10]``
 
 Each proof holds ``scan_en`` at 0 and leaves the scan outputs out; the
 shift simulation covers scan. The failing run is the proof that the change
@@ -348,6 +348,16 @@ earlier sign-off of this block):
      - 32.2 mW, 0.55%
      - 33.9 mW, 0.71%
      - 33.9 mW, 0.71%
+
+``signoff run CONFIG --only lock,design,bench,coverage,mutants,gatesim,goals``
+on each changed design passed lock, design, bench (16 of 16), coverage
+(99.6% of lines and 98.2% of branches at both periods), mutants (27 of 30
+drawn, 90.0%, and 20 of 20 in control logic, at both periods, with the
+three survivors of every release) and the gate-level bench on the changed
+synthesis and the changed final netlist (24 of 24 items each). Its goals
+check stopped with an error because the utilization and die-area figures
+come from the layout checks that the partial run left out, as a partial run
+must.
 
 The project's own checks of each changed layout (``make own-checks-eco``):
 floorplan, Vt, pins against revision A, skew (revision B 262.7 ps
