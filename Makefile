@@ -782,7 +782,7 @@ signoff-mode3:
 	$(MAKE) eco-base-check || failed=$$((failed + 1)); \
 	$(MAKE) eco-base-release-check || failed=$$((failed + 1)); \
 	$(MAKE) mode3-cone || failed=$$((failed + 1)); \
-	$(if $(filter 1GHZ,$(GRADE)),,$(MAKE) mode3-bench-must-fail || failed=$$((failed + 1)); \)
+	if [ "$(GRADE)" != 1GHZ ]; then $(MAKE) mode3-bench-must-fail || failed=$$((failed + 1)); fi; \
 	signoff run $(MODE3_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) eco-equivalence || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) eco-gds-layers || failed=$$((failed + 1)); \
