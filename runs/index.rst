@@ -465,6 +465,26 @@ that decided something follow the table.
      - 0
      - 8,515
      - mode3_change
+   * - release 1.3, revision B changed (width mode 3)
+     - 9ec2169
+     - sign-off
+     - +171.2
+     - 0
+     - +8.5
+     - 
+     - 0
+     - 8,821
+     - release_1_3
+   * - release 1.3, 1 GHz grade changed (width mode 3)
+     - 75a8cb3
+     - sign-off
+     - +57.4
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 8,515
+     - release_1_3
 
 .. toctree::
 
@@ -488,3 +508,4 @@ that decided something follow the table.
    eco_trial
    release_1_2
    mode3_change
+   release_1_3

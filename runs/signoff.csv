@@ -33,6 +33,23 @@ wdu_1ghz,setup_slack_ns,0.057429
 wdu_1ghz,synth_cells,27078
 wdu_1ghz,timed_endpoints,46918
 wdu_1ghz,wire_length_um,340137
+wdu_1ghz_eco_mode3,bench_close_latency_cycles,13
+wdu_1ghz_eco_mode3,bench_cycles,7139
+wdu_1ghz_eco_mode3,bench_lane_quads_per_cycle,2
+wdu_1ghz_eco_mode3,bench_quads_per_cycle,2
+wdu_1ghz_eco_mode3,cell_area_um2,5706.01
+wdu_1ghz_eco_mode3,core_area_um2,16023.4
+wdu_1ghz_eco_mode3,die_area_um2,17224.8
+wdu_1ghz_eco_mode3,excepted_endpoints,268
+wdu_1ghz_eco_mode3,exceptions,41
+wdu_1ghz_eco_mode3,hold_slack_ns,0.009148
+wdu_1ghz_eco_mode3,max_delays_ns,1
+wdu_1ghz_eco_mode3,period_ns,1
+wdu_1ghz_eco_mode3,power_mw,33.9473
+wdu_1ghz_eco_mode3,setup_slack_ns,0.057414
+wdu_1ghz_eco_mode3,synth_cells,27073
+wdu_1ghz_eco_mode3,timed_endpoints,46918
+wdu_1ghz_eco_mode3,wire_length_um,340183
 wdu_revb,bench_close_latency_cycles,13
 wdu_revb,bench_cycles,7105
 wdu_revb,bench_lane_quads_per_cycle,2
@@ -50,6 +67,23 @@ wdu_revb,setup_slack_ns,0.171312
 wdu_revb,synth_cells,27156
 wdu_revb,timed_endpoints,46918
 wdu_revb,wire_length_um,347707
+wdu_revb_eco_mode3,bench_close_latency_cycles,13
+wdu_revb_eco_mode3,bench_cycles,7105
+wdu_revb_eco_mode3,bench_lane_quads_per_cycle,2
+wdu_revb_eco_mode3,bench_quads_per_cycle,2
+wdu_revb_eco_mode3,cell_area_um2,6011.68
+wdu_revb_eco_mode3,core_area_um2,16023.4
+wdu_revb_eco_mode3,die_area_um2,17224.8
+wdu_revb_eco_mode3,excepted_endpoints,268
+wdu_revb_eco_mode3,exceptions,41
+wdu_revb_eco_mode3,hold_slack_ns,0.008466
+wdu_revb_eco_mode3,max_delays_ns,1.176
+wdu_revb_eco_mode3,period_ns,1.176
+wdu_revb_eco_mode3,power_mw,32.1687
+wdu_revb_eco_mode3,setup_slack_ns,0.171209
+wdu_revb_eco_mode3,synth_cells,27194
+wdu_revb_eco_mode3,timed_endpoints,46918
+wdu_revb_eco_mode3,wire_length_um,347740
 wdu_revb_eco_trial,bench_close_latency_cycles,13
 wdu_revb_eco_trial,bench_cycles,7105
 wdu_revb_eco_trial,bench_lane_quads_per_cycle,2

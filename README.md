@@ -21,33 +21,53 @@ Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
 [doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Both mark the spare
 cells in green.
 
-## Since release 1.2: width mode 3 on divergence alone
+## Release 1.3: width mode 3 on divergence alone
 
-Width mode 3, a second code for auto, becomes divergence-only auto: a new
-draw gets wave32 if divergence is at or above its threshold, else wave64
-(specification, *Late change: width mode 3 on divergence alone*). The change
-is made in metal alone on the release 1.2 base layers of revision B and the
-1 GHz grade, with five spare cells each; revision A keeps the base function.
+Release 1.3 is commit 9ec2169. Width mode 3, a second code for auto, becomes
+divergence-only auto in revision B and in the 1 GHz grade: a new draw gets
+wave32 if divergence is at or above its threshold, else wave64, and
+occupancy is ignored in mode 3 (specification, *Late change: width mode 3
+on divergence alone*). The change is made in metal alone on the release 1.2
+base layers of both, with five spare cells each; no cell is added, moved,
+resized or removed. Revision A keeps the base function.
 
-| layout | width mode 3 | built from |
+| layout | width mode 3 | built from | hand-off folder |
+|---|---|---|---|
+| revision A | base (auto) | `rtl/` | `build/wdu/handoff` |
+| revision B, release 1.3 | divergence alone | release 1.2's base layers with `eco/revb/mode3.patch` | `build/wdu_revb_eco_mode3/handoff` |
+| 1 GHz grade, release 1.3 | divergence alone | release 1.2's base layers with `eco/1ghz/mode3.patch` | `build/wdu_1ghz_eco_mode3/handoff` |
+| revision B and the grade, release 1.2 (the base layers) | base (auto) | `rtl/` | `build/wdu_revb/handoff`, `build/wdu_1ghz/handoff` |
+| reference of the changed layouts | divergence alone | `rtl/` with `eco/mode3_rtl.patch`, applied by `make mode3-rtl` to a copy | in each changed folder, `rtl/` |
+
+| figure | revision B, changed | 1 GHz grade, changed |
 |---|---|---|
-| revision A | base (auto) | `rtl/` |
-| revision B and the grade, release 1.2 base layers | base (auto) | `rtl/` |
-| revision B and the grade, changed layouts | divergence alone | the base layers with `eco/revb/mode3.patch` or `eco/1ghz/mode3.patch` |
-| reference of the changed layouts | divergence alone | `rtl/` with `eco/mode3_rtl.patch`, applied by `make mode3-rtl` to a copy |
+| sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| setup at SS (func, shift), hold at FF | +171.2, +951.8, +8.5 ps (base +171.3, +951.9, +8.5) | +57.4, +818.5, +9.1 ps (base the same) |
+| width register's D, setup at SS before and after (the stage's timer) | +519.7 and +477.2 ps | +330.6 and +247.8 ps |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| spares taken, distance to the register | 5 (NOR2, OR2, AND2, AOI21, INV of group 1_3), 3.1 to 5.0 um | 5 of group 1_7, 3.8 to 6.8 um |
+| GDS layers changed | M2, M3, M4, V1, V2, V3 | M2 to M6, V1 to V5 |
+| equivalence | equal to the changed RTL, differs from the base RTL | the same |
+| coverage, mutants | 99.6% and 98.2%; 90.0% and 100% | the same, at 1.0 ns |
+
+The figures come from the release run (`runs/release_1_3.rst`): `.ci/run` and
+`make signoff SIGNOFF_FLAGS=--record` from fresh clones with empty builds at
+75a8cb3, and revision B's change at 9ec2169 in the same build, after a bug
+in the change's make target had stopped it there; the grade's change ran at
+75a8cb3, where the same bug lost only the target's own tally. `make ci` took
+22 min 43 s beside the sign-off on the same machine.
 
 The bench and model cover both functions, the changed one under the bench
-define `WDU_MODE3_DIVERGENCE`, with a new run `test=mode3` that fails on the
-base RTL, and the `thresholds` run now catches mutant 14 at 1.0 ns, so the
-grade's configuration no longer runs it at 1.176 ns as an extra bench.
-`make signoff-mode3` (with `GRADE=1GHZ` for the grade) signs off a changed
-layout from its base. The runs before the release, the cone analysis, the
-patches and their figures are in `runs/mode3_change.rst`, and the review of
-the change in the design review (R6-1 to R6-8).
+define `WDU_MODE3_DIVERGENCE`; a new run `test=mode3` fails on the base RTL,
+and the `thresholds` run now catches mutant 14 at 1.0 ns, so the grade's
+configuration no longer runs it at 1.176 ns as an extra bench. The cone
+analysis, the patches, the equivalence runs and the runs before the release
+are in `runs/mode3_change.rst`, the release run in `runs/release_1_3.rst`,
+and the review of the change in the design review (R6-1 to R6-8).
 
 ## Release 1.2
 
-Release 1.2 is commit 7b294e7. It puts spare cells into
+Release 1.2 was commit 7b294e7. It puts spare cells into
 the base layers of revision B and the 1 GHz grade and adds the metal-only
 ECO stage, and keeps revision A as released in 1.1. Revision B carries 32
 groups of 17 spares (544 spares, 1.4% of its cells, 59.7 um2) and the grade
@@ -63,27 +83,26 @@ Its release run, from a fresh clone with an empty build, passed `make ci`
 (10 passed) and then `make signoff SIGNOFF_FLAGS=--record`, which gave
 SIGNOFF PASS for `wdu`, `wdu_revb`, `wdu_1ghz` and the trial
 `wdu_revb_eco_trial`, passed every project check and wrote the three
-hand-off folders (record `runs/release_1_2.rst`). Revision A's final DEF and
-netlist are byte for byte release 1.1's. The figures below come from that
-run and are in `runs/signoff.csv`.
+hand-off folders (record `runs/release_1_2.rst`).
 
 Release 1.1 was commit ec09e01, which added the 1 GHz grade without spares
 (record `runs/release_1_1.rst`). Release 1.0 was commit c23b246, with
 revisions A and B at 850 MHz (record `runs/release_1_0.rst`). Releases are
 named by commit; the repository holds no release tags.
 
-Closed: all three configurations and the metal-only trial are signed off.
-The spares and the trial are recorded in `runs/spare_cells.rst` and
-`runs/eco_trial.rst`, and their review in the design review (R5-1 to R5-15).
-Open: nothing fails and `signoff/pending` is empty. The known weaknesses
-below stand, and figures that rest on the SRAM macros' typical-only view are
-estimates.
+Closed: revision A, revision B and the grade, their release 1.2 base
+layouts and both changed layouts of release 1.3 are signed off; the
+function-neutral trial was signed off in release 1.2. Open: nothing fails
+and `signoff/pending` is empty. The known weaknesses below stand, and
+figures that rest on the SRAM macros' typical-only view are estimates.
 
 ## Targets and results
 
-Figures from the release 1.2 run at commit 7b294e7. Revision A gave the
-figures of releases 1.0 and 1.1. The grade's limits are revision B's but
-for the core period, the longest crossing bound and the outline.
+Figures from the release 1.3 run (`runs/release_1_3.rst`), the same as
+release 1.2's for all three base layouts; revision A gave them in releases
+1.0 to 1.2 too. The changed layouts of revision B and the grade have their
+bases' figures (table above). The grade's limits are revision B's but for
+the core period, the longest crossing bound and the outline.
 
 | target | limit | revision A | revision B | 1 GHz grade | from |
 |---|---|---|---|---|---|
@@ -103,7 +122,7 @@ for the core period, the longest crossing bound and the outline.
 | north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
 | DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% and 98.2% | same | same at 1.0 ns | sign-off coverage |
-| mutants | 85% and 70% | 90.0% and 100% | same | 86.7% and 100%; 90.0% with the thresholds test also run at 1.176 ns | sign-off mutants |
+| mutants | 85% and 70% | 90.0% and 100% | same | 90.0% and 100% at 1.0 ns | sign-off mutants |
 | spare cells (not a target) | | none | 544 and 32 tie cells, every listed unit within 22.3 um of each kind (bound 30 um) | 1,088 and 64 tie cells, within 17.0 um (bound 25 um) | `make spare-check` |
 | power (not a target) | | 31.7 mW (estimate) | 32.2 mW (estimate) | 33.9 mW (estimate) | sign-off power |
 | clk insertion and skew at SS (not a target) | | 258.0 ps, 23.8 ps | 262.7 ps, 15.8 ps | 254.7 ps, 20.6 ps | `make skew` |
@@ -111,17 +130,18 @@ for the core period, the longest crossing bound and the outline.
 
 ## State
 
-Both revisions are signed off. The release 1.2 run at commit 7b294e7 gave
-SIGNOFF PASS for `wdu` (28 checks passed, 6 not applicable for the
-command's own reasons) and for `wdu_revb` (29 passed, 5 not applicable),
-whose frozen logic, ports and pins match revision A's stitched layout, the
-32 spare flip-flops being the only registers that it lists as added. Every
-project check passed, among them the comparison that finds every north and
-west pin of revision B at revision A's coordinates, the spare check and the
-hand-off pin check. Revision A's layout is that of releases 1.0 and 1.1.
-The RTL was frozen at commit 3630451 (`runs/rtl_freeze.rst`). The block is
-one level, so flat timing across a hierarchy has nothing to judge. The
-records of every run that decided something are listed in `runs/index.rst`.
+Both revisions are signed off. The release 1.3 run gave SIGNOFF PASS for
+`wdu` (28 checks passed, 6 not applicable for the command's own reasons)
+and for `wdu_revb` (29 passed, 5 not applicable), whose frozen logic, ports
+and pins match revision A's stitched layout, the 32 spare flip-flops being
+the only registers that it lists as added. Every project check passed,
+among them the comparison that finds every north and west pin of revision B
+at revision A's coordinates, the spare check and the hand-off pin check.
+Revision A's layout is that of releases 1.0 to 1.2. The RTL was frozen at
+commit 3630451 (`runs/rtl_freeze.rst`); the late change of width mode 3 is
+an RTL patch in `eco/` that make applies to a copy. The block is one level,
+so flat timing across a hierarchy has nothing to judge. The records of
+every run that decided something are listed in `runs/index.rst`.
 
 The 1 GHz grade is signed off. The same run gave SIGNOFF PASS for
 `wdu_1ghz` (28 checks passed, 6 not applicable for the command's own
@@ -136,11 +156,15 @@ delay cells go before register and macro inputs that miss hold where setup
 allows, the chains run through one clock gate's flip-flops before the next,
 and the spare groups stand on a grid twice as fine.
 
-The metal-only trial on revision B is signed off (`wdu_revb_eco_trial`, 29
-passed, 5 not applicable), with its base layers, pins, outline, logic and
-clock tree held to revision B's final layout. Its base is the handed-off
-layout, its stage rerouted 3 nets and moved no other wire, and the stage
-refused each of eleven bad patches (`runs/eco_trial.rst`).
+Both changed layouts are signed off (`wdu_revb_eco_mode3` and
+`wdu_1ghz_eco_mode3`, 29 passed and 5 not applicable each), with their base
+layers, pins, outline, ports, pin order and clock tree held to their
+release 1.2 bases and every routing layer above the change unchanged. Each
+was proved equal to the changed RTL and different from the base RTL, its
+GDS differs from its base's on metal and via layers alone, and every own
+check of it passed (`runs/release_1_3.rst`). The function-neutral trial on
+revision B was signed off in release 1.2 (`runs/eco_trial.rst`) and is no
+longer run by `make signoff`.
 
 Known weaknesses, found by the mutant check, by the runs and by reasoning,
 and left alone:
@@ -170,6 +194,9 @@ and left alone:
   bench's sender checks run one pass with the clk low phase stretched past a
   ring period, slower than the specified core period, which a synchronous
   design allows (`runs/mode3_change.rst`, Mutant 14).
+- `make ci` took 22 min 43 s in the release run, beside the whole sign-off
+  on the same machine, over the 20 minutes that CI should keep to; its four
+  bench builds took 254 to 271 s each there. It was not timed alone.
 - The width mode 3 change needs six masks on revision B (M2 to M4, V1 to
   V3) and ten on the grade, where the router took three short patched nets
   up to M5 and M6; neither a cap at M4 in the detailed route nor a global
@@ -270,7 +297,7 @@ is not part of the repository.
 | `tb/` | the self-checking testbench and the reference model |
 | `tests/` | scan shift and four-state reset benches, and the project's own check cases |
 | `constraints/` | one SDC per mode |
-| `eco/` | metal-only patches and the notes on writing one |
+| `eco/` | metal-only patches, the RTL patch of the width mode 3 change, release 1.2's base checksums and the notes on writing a change |
 | `flow/` | one Tcl script per stage, settings, the pin file |
 | `scripts/` | the pin-file generator, the project's own checks and the hand-off scripts |
 | `tools/` | the tool-specific make include and scripts |
