@@ -476,7 +476,7 @@ that decided something follow the table.
      - 8,821
      - release_1_3
    * - release 1.3, 1 GHz grade changed (width mode 3)
-     - 75a8cb3
+     - 75a8cb3, 9ec2169
      - sign-off
      - +57.4
      - 0

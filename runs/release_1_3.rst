@@ -18,7 +18,8 @@ empty home folder, on 2026-12-21:
 2. ``make signoff SIGNOFF_FLAGS=--record`` in the other, also at 75a8cb3,
    beside the first.
 3. In the second clone's build, after the bug below had been fixed at
-   9ec2169, ``make signoff-mode3 SIGNOFF_FLAGS=--record`` for revision B.
+   9ec2169, ``make signoff-mode3 SIGNOFF_FLAGS=--record`` for revision B,
+   and then with ``GRADE=1GHZ`` for the grade.
 
 Between 75a8cb3 and 9ec2169 the make recipes of the change's own steps
 changed (the proof against the base RTL moved into the tool include, and
@@ -36,8 +37,7 @@ recipe split into two shells: every step ran and printed its pass, but the
 target's tally of failures was lost and its last test ended with an error
 (``test: -eq: unary operator expected``), so ``make signoff`` ended with
 status 2 although no check failed. The fix (9ec2169) makes the step a shell
-test. Step 3 ran revision B's change with the fixed target; the grade's
-change was not run again at 9ec2169.
+test. Step 3 ran both changes again with the fixed target.
 
 Summary
 -------
@@ -100,7 +100,21 @@ bench builds took 254 to 271 s each, against 100 to 130 s alone in release
    handoff manifest: wrote build/wdu_revb_eco_mode3/handoff/MANIFEST.txt with 32 files, sign-off PASS
    sign-off of the change of width mode 3 on wdu_revb_eco_mode3: 0 failed
 
-It took 40 min (2,373 s) and ended with status 0.
+It took 40 min (2,373 s) and ended with status 0. The same target with
+``GRADE=1GHZ`` at 9ec2169, after it, in 30 min (1,804 s), status 0::
+
+   eco base: PASS, build/wdu_1ghz/final.odb is the handed-off wdu.odb
+   eco base release: PASS, build/wdu_1ghz/final.odb, final.def, final.v and final.spef are release 1.2's
+   cone: PASS, D has the base function
+   cone: PASS, D has the changed function
+   SIGNOFF PASS wdu_1ghz_eco_mode3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   eco equivalence: PASS, build/wdu_1ghz_eco_mode3/final.v equals the changed RTL and differs from the base RTL, which build/wdu_1ghz/final.v equals
+   gds layers: PASS, only metal and via layers changed
+   own checks of wdu_1ghz_eco_mode3: 0 failed
+   handoff manifest: wrote build/wdu_1ghz_eco_mode3/handoff/MANIFEST.txt with 32 files, sign-off PASS
+   sign-off of the change of width mode 3 on wdu_1ghz_eco_mode3: 0 failed
+
+Its figures and recorded rows equal those of the run at 75a8cb3.
 
 Figures
 -------
@@ -198,8 +212,7 @@ pin check (1,408 pins, 0 mismatches). Each changed hand-off folder holds 32
 files under its manifest: the changed views, ``mode3.patch``, the changed
 RTL with ``GENERATED.txt`` and the RTL patch, and the spare list.
 
-What was not run: the grade's change at 9ec2169 (see above), ``make
-bench-slots10``, ``make signoff-eco-trial`` (the trial is no longer part of
+What was not run: ``make bench-slots10``, ``make signoff-eco-trial`` (the trial is no longer part of
 ``make signoff``; its record stays) and ``make doc-picture``. The committed
 pictures were drawn before the release from layouts that the run rebuilt
 unchanged; the changed layouts move no cell, so their pictures are their

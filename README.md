@@ -41,7 +41,7 @@ resized or removed. Revision A keeps the base function.
 
 | figure | revision B, changed | 1 GHz grade, changed |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| sign-off | SIGNOFF PASS, 29 passed, at 9ec2169 | SIGNOFF PASS, 29 passed, at 75a8cb3 and 9ec2169 |
 | setup at SS (func, shift), hold at FF | +171.2, +951.8, +8.5 ps (base +171.3, +951.9, +8.5) | +57.4, +818.5, +9.1 ps (base the same) |
 | width register's D, setup at SS before and after (the stage's timer) | +519.7 and +477.2 ps | +330.6 and +247.8 ps |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
@@ -52,9 +52,10 @@ resized or removed. Revision A keeps the base function.
 
 The figures come from the release run (`runs/release_1_3.rst`): `.ci/run` and
 `make signoff SIGNOFF_FLAGS=--record` from fresh clones with empty builds at
-75a8cb3, and revision B's change at 9ec2169 in the same build, after a bug
-in the change's make target had stopped it there; the grade's change ran at
-75a8cb3, where the same bug lost only the target's own tally. `make ci` took
+75a8cb3, then both changes again at 9ec2169 in the same build (`make
+signoff-mode3 SIGNOFF_FLAGS=--record`, with `GRADE=1GHZ` for the grade),
+after a bug in the change's make target had stopped revision B's change and
+lost the grade's tally at 75a8cb3. Both ended with 0 failed. `make ci` took
 22 min 43 s beside the sign-off on the same machine.
 
 The bench and model cover both functions, the changed one under the bench
