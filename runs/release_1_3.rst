@@ -43,8 +43,10 @@ Summary
 -------
 
 ``make ci``, 22 min 43 s, beside the sign-off run on the same machine (the
-bench builds took 254 to 271 s each, against 100 to 130 s alone in release
-1.2; CI was not timed alone)::
+bench builds took 254 to 271 s each). Run again alone afterwards, by
+``.ci/run`` in a fresh clone at abe0ecb (whose ``make ci`` is that of
+9ec2169) with an empty build and an empty home folder, it passed the same
+12 steps in 19 min 36 s, with bench builds of 196 to 238 s::
 
    PASS  lock, design, bench, coverage, mutants        wdu
    PASS  lock, design, bench                            wdu_1ghz

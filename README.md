@@ -56,7 +56,8 @@ The figures come from the release run (`runs/release_1_3.rst`): `.ci/run` and
 signoff-mode3 SIGNOFF_FLAGS=--record`, with `GRADE=1GHZ` for the grade),
 after a bug in the change's make target had stopped revision B's change and
 lost the grade's tally at 75a8cb3. Both ended with 0 failed. `make ci` took
-22 min 43 s beside the sign-off on the same machine.
+22 min 43 s beside the sign-off, and 19 min 36 s alone in a later fresh
+clone at abe0ecb.
 
 The bench and model cover both functions, the changed one under the bench
 define `WDU_MODE3_DIVERGENCE`; a new run `test=mode3` fails on the base RTL,
@@ -195,9 +196,10 @@ and left alone:
   bench's sender checks run one pass with the clk low phase stretched past a
   ring period, slower than the specified core period, which a synchronous
   design allows (`runs/mode3_change.rst`, Mutant 14).
-- `make ci` took 22 min 43 s in the release run, beside the whole sign-off
-  on the same machine, over the 20 minutes that CI should keep to; its four
-  bench builds took 254 to 271 s each there. It was not timed alone.
+- `make ci` is near its 20-minute budget: 19 min 36 s alone on the machine
+  (`.ci/run` in a fresh clone at abe0ecb with an empty build), and 22 min
+  43 s in the release run beside the whole sign-off. Its four bench builds
+  take 196 to 271 s each.
 - The width mode 3 change needs six masks on revision B (M2 to M4, V1 to
   V3) and ten on the grade, where the router took three short patched nets
   up to M5 and M6; neither a cap at M4 in the detailed route nor a global
