@@ -452,8 +452,9 @@ simulation and the whole sign-off were left to the change's own runs.
      - ``make eco-equivalence``
    * - R6-7
      - On the grade the router took three of the patched nets up to M5
-       and M6 for runs of under 9 um, so 11 mask layers change against 7
-       on revision B.
+       and M6 for runs of under 9 um, so 10 mask layers change (M2 to M6,
+       V1 to V5) against 6 on revision B (M2 to M4, V1 to V3), as the GDS
+       comparison of each changed layout with its base lists them.
      - minor
      - Not fixed. A cap at M4 in the detailed route left 5,515
        violations, and a global-route adjustment of M5 to M7 did not keep
