@@ -10,6 +10,21 @@ else ifneq ($(GRADE),850MHZ)
 $(error GRADE is 850MHZ or 1GHZ, not $(GRADE))
 endif
 
+# The compact derivative (specification, Compact derivative) has release
+# 1.3's function with ring free lists, chosen by its own file list
+# (design_compact.json), in revision A's width, cut from the south.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),compact)
+ifneq ($(GRADE),850MHZ)
+$(error the compact derivative runs at 850MHZ only)
+endif
+DESIGN_JSON = design_compact.json
+SYNTH_DIR = build/wdu_compact/synth
+EQ_DIR = build/wdu_compact/equivalence
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE is compact or empty, not $(DERIVATIVE))
+endif
+
 include tools/tools.mk
 include tools/simulation.mk
 
@@ -84,6 +99,18 @@ SPARE_START = $(BUILD)/3_stitch.odb
 PLACE_START = $(BUILD)/3_spares.odb
 FEEDS_FILE = signoff/wdu_1ghz_feeds.toml
 COMMON := flow/common.tcl flow/settings.tcl flow/settings_revb.tcl flow/settings_1ghz.tcl
+else ifeq ($(DERIVATIVE),compact)
+ifneq ($(REVISION),A)
+$(error the compact derivative takes its outline by DERIVATIVE=compact alone, without REVISION)
+endif
+BUILD ?= build/wdu_compact
+FLOORPLAN_NETLIST = $(SYNTH_NETLIST)
+SCAN_SWAP = flow/scan_swap.tcl
+SPARE_START = $(BUILD)/3_stitch.odb
+PLACE_START = $(BUILD)/3_spares.odb
+LEAKAGE_STAGE = yes
+FEEDS_FILE = signoff/wdu_compact_feeds.toml
+COMMON := flow/common.tcl flow/settings.tcl flow/settings_compact.tcl
 else ifeq ($(REVISION),B)
 BUILD ?= build/wdu_revb
 FLOORPLAN_NETLIST = $(REVISION_A_BUILD)/wdu_scan.v
@@ -102,18 +129,19 @@ COMMON := flow/common.tcl flow/settings.tcl
 else
 $(error REVISION is A or B, not $(REVISION))
 endif
+CTS_START = $(BUILD)/$(if $(LEAKAGE_STAGE),4_leakage,4_place).odb
 FUNC_SDC ?= constraints/wdu_func.sdc
 SHIFT_SDC ?= constraints/wdu_shift.sdc
 SCAN_STITCH ?= flow/scan_stitch.tcl
-SIGNOFF_CONFIG ?= signoff/wdu.toml
+SIGNOFF_CONFIG ?= $(if $(filter compact,$(DERIVATIVE)),signoff/wdu_compact.toml,signoff/wdu.toml)
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_VIEW := $(BUILD)/views/fakeregfile_128x64.lib
-export GRADE REVISION BUILD FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST SPARE_START PLACE_START MACRO_VIEW
+export GRADE REVISION DERIVATIVE BUILD CTS_START FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST SPARE_START PLACE_START MACRO_VIEW
 export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
 .PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial eco-base-check spare-check spare-check-case eco-patch-cases
-.PHONY: mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
+.PHONY: compact-order-must-fail own-checks-compact base-synthesis-check signoff-compact mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -190,6 +218,14 @@ $(MACRO_VIEW): $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
 	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } \
 	  { print }' $< > $@
 	@if grep -q internal_power $@; then echo "internal power left in $@"; exit 1; fi
+# The kit's view also states 128.9 uW of leakage a macro, which sign-off
+# adds to the 1.5 mW. The derivative's view drops it too, so that each macro
+# counts at exactly 1.5 mW; the released layouts keep the view that they were
+# signed off with.
+ifeq ($(DERIVATIVE),compact)
+	sed -i 's/^\( *cell_leakage_power *:\).*/\1 0;/' $@
+	@if grep -Eq '^ *cell_leakage_power *: *[1-9]|leakage_power *\(' $@; then echo "leakage left in $@"; exit 1; fi
+endif
 
 $(BUILD)/stamps/floorplan.sha: $(FLOORPLAN_NETLIST) $(FUNC_SDC) $(MACRO_VIEW) $(COMMON) flow/floorplan.tcl flow/wdu_pins.tcl $(SCAN_SWAP) FORCE
 	$(stamp)
@@ -231,7 +267,16 @@ $(BUILD)/stamps/place.sha: $(PLACE_START) $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW)
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place.sha
 	$(call stage,4_place,place)
 
-$(BUILD)/stamps/cts.sha: $(BUILD)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/cts.tcl FORCE
+# leakage recovery on the placed layout, the compact derivative only
+ifeq ($(LEAKAGE_STAGE),yes)
+$(BUILD)/stamps/leakage.sha: $(BUILD)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/leakage.tcl FORCE
+	$(stamp)
+
+$(BUILD)/4_leakage.odb: $(BUILD)/stamps/leakage.sha
+	$(call stage,4_leakage,leakage)
+endif
+
+$(BUILD)/stamps/cts.sha: $(CTS_START) $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/cts.tcl FORCE
 	$(stamp)
 
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
@@ -327,8 +372,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wdu_$(corner).lib) $(VIEWS)/wdu
 # the list of their spare cells in that frame, with the spares that a change
 # has taken marked. A metal-only change adds its patch, and the change of
 # width mode 3 its changed RTL.
-SIGNOFF_NAME = $(if $(ECO_PATCH),$(notdir $(BUILD)),$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(filter B,$(REVISION)),wdu_revb,wdu)))
-MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(REVISION))$(if $(ECO_PATCH),-ECO-$(ECO_NAME))
+SIGNOFF_NAME = $(if $(ECO_PATCH),$(notdir $(BUILD)),$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(filter compact,$(DERIVATIVE)),wdu_compact,$(if $(filter B,$(REVISION)),wdu_revb,wdu))))
+MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(if $(filter compact,$(DERIVATIVE)),COMPACT,$(REVISION)))$(if $(ECO_PATCH),-ECO-$(ECO_NAME))
 SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
 handoff: views
 	rm -rf $(HANDOFF)
@@ -512,6 +557,64 @@ own-checks-1ghz:
 	@echo "$@: FAIL, run with GRADE=1GHZ"; exit 1
 endif
 
+# The project's own checks of the compact derivative's final layout: its own
+# utilization band, revision A's west pin band and its own chains, the pins
+# against revision A, clock skew, scan shift, reset, and the spare check with
+# its two bad layouts.
+ifeq ($(DERIVATIVE),compact)
+$(REVISION_A_BUILD)/final.def:
+	$(MAKE) final DERIVATIVE= GRADE=850MHZ REVISION=A BUILD=$(REVISION_A_BUILD)
+
+own-checks-compact: $(REVISION_A_BUILD)/final.def
+	failed=0; \
+	LAYOUT=$(BUILD)/final.odb WEST_HEIGHT=$(REVISION_A_DIE_HEIGHT) CHAIN_TABLE=$(BUILD)/scan_chains.tsv \
+	  $(PNR) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_vt.tcl || failed=$$((failed + 1)); \
+	python3 scripts/compare_pins.py $(REVISION_A_BUILD)/final.def $(BUILD)/final.def || failed=$$((failed + 1)); \
+	$(MAKE) skew || failed=$$((failed + 1)); \
+	$(MAKE) scan-sim SIM_DIR=$(BUILD)/sim SCAN_NETLIST=$(BUILD)/final.v \
+	  SCAN_TABLE=$(BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
+	$(MAKE) reset-sim-netlist SIM_DIR=$(BUILD)/sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	$(MAKE) spare-check || failed=$$((failed + 1)); \
+	$(MAKE) spare-check-case || failed=$$((failed + 1)); \
+	echo "own checks of the compact derivative: $$failed failed"; \
+	test $$failed -eq 0
+else
+own-checks-compact:
+	@echo "$@: FAIL, run with DERIVATIVE=compact"; exit 1
+endif
+
+# The syntheses of revision A and of the 1 GHz grade, made afresh in a
+# folder of their own, against release 1.3's, so that the derivative's file
+# list is shown to leave them as they were.
+BASE_SYNTHESIS = build/base_synthesis
+base-synthesis-check:
+	rm -rf $(BASE_SYNTHESIS)
+	$(MAKE) synth DERIVATIVE= GRADE=850MHZ SYNTH_DIR=$(BASE_SYNTHESIS)/wdu DESIGN_JSON=design.json
+	$(MAKE) synth DERIVATIVE= GRADE=1GHZ SYNTH_DIR=$(BASE_SYNTHESIS)/wdu_1ghz DESIGN_JSON=design.json
+	@test $$(grep -c '  $(BASE_SYNTHESIS)/' eco/base_synthesis_1_3.sha256) -eq 2 || { echo "base synthesis: FAIL, eco/base_synthesis_1_3.sha256 lacks a netlist"; exit 1; }
+	@if grep '  $(BASE_SYNTHESIS)/' eco/base_synthesis_1_3.sha256 | sha256sum --check; then \
+	  echo "base synthesis: PASS, both netlists are release 1.3's byte for byte"; \
+	else \
+	  echo "base synthesis: FAIL, a base netlist differs from release 1.3's"; exit 1; \
+	fi
+
+# The compact derivative from its own synthesis to its GDS and views, then
+# its sign-off, the project's own checks, its hand-off folder, the run with
+# an out-of-order release, and the base syntheses against release 1.3's.
+COMPACT_MAKE = $(MAKE) DERIVATIVE=compact BUILD=build/wdu_compact
+signoff-compact:
+	$(COMPACT_MAKE) clean
+	rm -rf build/wdu_compact/synth
+	$(COMPACT_MAKE) views picture
+	status=0; \
+	signoff run signoff/wdu_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(COMPACT_MAKE) own-checks-compact || status=1; \
+	$(COMPACT_MAKE) enable-report handoff || status=1; \
+	$(MAKE) compact-order-must-fail || status=1; \
+	$(MAKE) base-synthesis-check || status=1; \
+	exit $$status
+
 # The 1 GHz grade from its own synthesis to its GDS and views, then its
 # sign-off, the project's own checks and its hand-off folder.
 # BUILD is exported, so a nested make names the grade's folder itself.
@@ -659,6 +762,11 @@ $(MODE3_RTL_DIR)/.patched: $(BASE_RTL_FILES) $(MODE3_RTL_PATCH)
 	cp $(BASE_RTL_FILES) $(MODE3_RTL_DIR)/
 	patch -p1 --fuzz=0 -d $(dir $(MODE3_RTL_DIR)) --no-backup-if-mismatch -s < $(MODE3_RTL_PATCH)
 	touch $@
+	touch $(MODE3_RTL_DIR)/*.sv
+
+# a file list that names the changed RTL, as the compact derivative's does,
+# makes the copy first
+$(filter $(MODE3_RTL_DIR)/%,$(RTL_FILES)): $(MODE3_RTL_DIR)/.patched ;
 
 # the changed RTL synthesized at the grade's period, the reference of the
 # changed layout
@@ -683,6 +791,33 @@ mode3-bench-must-fail:
 	  echo "mode3 bench on the base RTL: FAIL, it failed without a descriptor of wave32 where wave64 is due"; exit 1; \
 	fi; \
 	echo "mode3 bench on the base RTL: fails with wave32 where the changed function gives wave64, as it must"
+
+# The compact derivative's ring asserts that entries come back in order. A
+# copy of its RTL in which each bank returns the entry beside the one that
+# was read (entries taken as 0, 1, 2, 3 come back as 1, 0, 3, 2) must fail the
+# workload run on that assertion.
+COMPACT_ORDER_CASE = tests/cases/compact/release_swapped.patch
+COMPACT_ORDER_DIR = build/compact_order
+compact-order-must-fail:
+	$(MAKE) mode3-rtl
+	rm -rf $(COMPACT_ORDER_DIR)
+	mkdir -p $(COMPACT_ORDER_DIR)/rtl
+	python3 -c 'import json, shutil; d = json.load(open("design_compact.json")); \
+	  [shutil.copy(f, "$(COMPACT_ORDER_DIR)/rtl/") for f in d["files"]]; \
+	  d["files"] = ["$(COMPACT_ORDER_DIR)/rtl/" + f.split("/")[-1] for f in d["files"]]; \
+	  d["bench"]["plusargs"] = ["+test=workload"]; json.dump(d, open("$(COMPACT_ORDER_DIR)/design.json", "w"), indent=2)'
+	patch -p1 --fuzz=0 -d $(COMPACT_ORDER_DIR) --no-backup-if-mismatch -s < $(COMPACT_ORDER_CASE)
+	sed -e 's|^design = .*|design = "$(COMPACT_ORDER_DIR)/design.json"|' -e '0,/^name = /s|^name = .*|name = "wdu_compact_order_case"|' \
+	  signoff/wdu_compact.toml > $(COMPACT_ORDER_DIR)/case.toml
+	@if signoff run $(COMPACT_ORDER_DIR)/case.toml --only bench --out $(COMPACT_ORDER_DIR)/out > $(COMPACT_ORDER_DIR)/case.log 2>&1; then \
+	  cat $(COMPACT_ORDER_DIR)/case.log; echo "compact order case: FAIL, the run passed and must fail"; exit 1; \
+	fi; \
+	grep -E '^ *(FAIL|PASS)|SIGNOFF' $(COMPACT_ORDER_DIR)/case.log; \
+	grep -hm1 'free list: entry' $(COMPACT_ORDER_DIR)/out/bench/*.log || true; \
+	if ! grep -qh 'free list: entry [0-9]* returned where entry [0-9]* is due' $(COMPACT_ORDER_DIR)/out/bench/*.log; then \
+	  echo "compact order case: FAIL, the run failed without the in-order release assertion"; exit 1; \
+	fi; \
+	echo "compact order case: the out-of-order release fails on the ring's assertion, as it must"
 
 # The width register's cone in the base's final netlist: the base function
 # alone, then the changed function with the metal patch, and with
@@ -813,7 +948,7 @@ signoff:
 	exit $$status
 
 # feed points of the top's grid, generated into the sign-off configuration
-FEEDS_COMMAND = make feeds$(if $(filter B,$(REVISION)), REVISION=B)$(if $(filter 1GHZ,$(GRADE)), GRADE=1GHZ)
+FEEDS_COMMAND = make feeds$(if $(filter B,$(REVISION)), REVISION=B)$(if $(filter 1GHZ,$(GRADE)), GRADE=1GHZ)$(if $(filter compact,$(DERIVATIVE)), DERIVATIVE=compact)
 feeds: $(BUILD)/final.odb scripts/feed_points.tcl
 	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/feed_points.tcl > $(BUILD)/logs/feeds.log 2>&1 \
 	  || (tail -n 20 $(BUILD)/logs/feeds.log; exit 1)

@@ -6,6 +6,9 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1GHZ"} {
   source flow/settings_revb.tcl
   source flow/settings_1ghz.tcl
 }
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "compact"} {
+  source flow/settings_compact.tcl
+}
 
 proc read_libraries {{corners {ss ff}}} {
   global kit_dir vt_flavors

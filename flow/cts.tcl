@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $::env(BUILD)/4_place.odb
+read_db $::env(CTS_START)
 read_constraints
 read_shift_constraints
 check_constrained
