@@ -141,7 +141,7 @@ export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
 .PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial eco-base-check spare-check spare-check-case eco-patch-cases
-.PHONY: compact-order-must-fail own-checks-compact base-synthesis-check signoff-compact mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
+.PHONY: cells-by-unit compact-order-must-fail own-checks-compact base-synthesis-check signoff-compact mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -170,16 +170,18 @@ gds: $(BUILD)/final.gds
 ci-flow: stitch
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/3_stitch.odb
 
-# the test command: sign-off's lock, design, bench, coverage and mutant
-# checks, the bench of the changed width mode 3 at both periods, the flow
-# through the stitch, the early sign-off on that layout and the project's own
-# checks of it
+# The test command: sign-off's lock, design, bench, coverage and mutant
+# checks, the compact derivative's bench, which has the changed width mode 3
+# at 1.176 ns, the grade's changed bench at 1.0 ns, the flow through the
+# stitch, the early sign-off on that layout and the project's own checks of
+# it. Revision B's changed bench, the same function at the same period as
+# the derivative's with the base free list, runs in make signoff.
 CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	signoff run signoff/wdu_1ghz.toml --only lock,design,bench
 	$(MAKE) mode3-rtl
-	signoff run signoff/wdu_revb_eco_mode3.toml --only lock,design,bench
+	signoff run signoff/wdu_compact.toml --only lock,design,bench
 	signoff run signoff/wdu_1ghz_eco_mode3.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_stitch.def
@@ -792,6 +794,11 @@ mode3-bench-must-fail:
 	fi; \
 	echo "mode3 bench on the base RTL: fails with wave32 where the changed function gives wave64, as it must"
 
+# synthesized cells and area by unit, for the run records
+UNIT_LIBS = $(sort $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)) $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+cells-by-unit: $(SYNTH_NETLIST)
+	python3 scripts/cells_by_unit.py $(SYNTH_NETLIST) $(UNIT_LIBS)
+
 # The compact derivative's ring asserts that entries come back in order. A
 # copy of its RTL in which each bank returns the entry beside the one that
 # was read (entries taken as 0, 1, 2, 3 come back as 1, 0, 3, 2) must fail the
@@ -929,8 +936,8 @@ signoff-mode3:
 # From a clean tree to the GDS and the views, then the whole sign-off, the
 # project's own checks and the hand-off folder, for revision A, revision B and
 # the 1 GHz grade; then the change of width mode 3 on revision B's and on the
-# grade's base, each signed off and handed off, and the metal-only stage's
-# refusal cases. A sign-off takes many minutes and much memory, so one such
+# grade's base, each signed off and handed off, the metal-only stage's
+# refusal cases, and the compact derivative, signed off and handed off. A sign-off takes many minutes and much memory, so one such
 # run at a time on a machine.
 signoff:
 	$(MAKE) clean
@@ -945,6 +952,7 @@ signoff:
 	$(MAKE) signoff-mode3 || status=1; \
 	$(MAKE) signoff-mode3 GRADE=1GHZ || status=1; \
 	$(MAKE) eco-patch-cases REVISION=B || status=1; \
+	$(MAKE) signoff-compact || status=1; \
 	exit $$status
 
 # feed points of the top's grid, generated into the sign-off configuration

@@ -2,11 +2,12 @@
 # Revision A's width and its north and west pins, with the height cut from
 # the south in whole row pairs, as revision B's strip is. The ring free lists
 # take 1,046 um2 out of synthesis (6,039.6 um2 with macros, against 7,086.0),
-# and half of revision A's hold cells about 220 more. A routed estimate of
-# 4,700 um2 of cells, 2,809 um2 of macros and 74 um2 of taps fills 49% of a
-# core of 15,480 um2, 81.9 um high at revision A's 189.00 um, or 152 row pairs.
-# The strip is 22 row pairs, 11.88 um. The die's south edge rises by the
-# strip and its north edge stays, so that revision A's pins keep their places.
+# and the hold method with the leakage stage about 280 um2 of hold cells. The
+# routed cells, taps and macros of a first outline of 146 row pairs measured
+# 7,224 um2, 48.5% of its core, at the floor of the band. At 144 row pairs
+# (77.76 um, 14,696.6 um2) the same layout is 49.3%. The strip is 30 row
+# pairs, 16.20 um. The die's south edge rises by the strip and its north edge
+# stays, so that revision A's pins keep their places.
 set strip_row_pairs 30
 set strip [expr {$strip_row_pairs * 2 * $row_height}]
 set die_south [expr {$die_south + $strip}]
