@@ -4,6 +4,7 @@ GRADE ?= 850MHZ
 ifeq ($(GRADE),1GHZ)
 SYNTH_DIR = build/wdu_1ghz/synth
 EQ_DIR = build/wdu_1ghz/equivalence
+EQ_NETLIST ?= $(lastword $(wildcard build/wdu_1ghz/synth/wdu.v build/wdu_1ghz/wdu_scan.v build/wdu_1ghz/4_place.odb))
 CORE_PERIOD = 1000
 export CORE_PERIOD
 else ifneq ($(GRADE),850MHZ)
@@ -21,6 +22,7 @@ endif
 DESIGN_JSON = design_compact.json
 SYNTH_DIR = build/wdu_compact/synth
 EQ_DIR = build/wdu_compact/equivalence
+EQ_NETLIST ?= $(lastword $(wildcard build/wdu_compact/synth/wdu.v build/wdu_compact/wdu_scan.v build/wdu_compact/4_place.odb))
 else ifneq ($(DERIVATIVE),)
 $(error DERIVATIVE is compact or empty, not $(DERIVATIVE))
 endif
@@ -83,6 +85,9 @@ BASE_CHAIN_TABLE = build/wdu/scan_chains.tsv
 endif
 MODE3_PATCH = eco/$(if $(filter 1GHZ,$(GRADE)),1ghz,revb)/mode3.patch
 
+# only the compact derivative has the leakage stage
+override LEAKAGE_STAGE :=
+
 # Revision B gives up a strip along the south edge. It starts from revision
 # A's stitched netlist and pin file, so it neither swaps nor stitches.
 REVISION ?= A
@@ -103,12 +108,12 @@ else ifeq ($(DERIVATIVE),compact)
 ifneq ($(REVISION),A)
 $(error the compact derivative takes its outline by DERIVATIVE=compact alone, without REVISION)
 endif
+override LEAKAGE_STAGE := yes
 BUILD ?= build/wdu_compact
 FLOORPLAN_NETLIST = $(SYNTH_NETLIST)
 SCAN_SWAP = flow/scan_swap.tcl
 SPARE_START = $(BUILD)/3_stitch.odb
 PLACE_START = $(BUILD)/3_spares.odb
-LEAKAGE_STAGE = yes
 FEEDS_FILE = signoff/wdu_compact_feeds.toml
 COMMON := flow/common.tcl flow/settings.tcl flow/settings_compact.tcl
 else ifeq ($(REVISION),B)
@@ -129,7 +134,7 @@ COMMON := flow/common.tcl flow/settings.tcl
 else
 $(error REVISION is A or B, not $(REVISION))
 endif
-CTS_START = $(BUILD)/$(if $(LEAKAGE_STAGE),4_leakage,4_place).odb
+CTS_START = $(BUILD)/$(if $(filter yes,$(LEAKAGE_STAGE)),4_leakage,4_place).odb
 FUNC_SDC ?= constraints/wdu_func.sdc
 SHIFT_SDC ?= constraints/wdu_shift.sdc
 SCAN_STITCH ?= flow/scan_stitch.tcl
@@ -802,14 +807,17 @@ cells-by-unit: $(SYNTH_NETLIST)
 # The compact derivative's ring asserts that entries come back in order. A
 # copy of its RTL in which each bank returns the entry beside the one that
 # was read (entries taken as 0, 1, 2, 3 come back as 1, 0, 3, 2) must fail the
-# workload run on that assertion.
+# workload run on that assertion. With COMPACT_ORDER_DESIGN naming a file
+# list that has the base free list, which takes entries back in any order,
+# the run passes and the target fails.
 COMPACT_ORDER_CASE = tests/cases/compact/release_swapped.patch
 COMPACT_ORDER_DIR = build/compact_order
+COMPACT_ORDER_DESIGN ?= design_compact.json
 compact-order-must-fail:
 	$(MAKE) mode3-rtl
 	rm -rf $(COMPACT_ORDER_DIR)
 	mkdir -p $(COMPACT_ORDER_DIR)/rtl
-	python3 -c 'import json, shutil; d = json.load(open("design_compact.json")); \
+	python3 -c 'import json, shutil; d = json.load(open("$(COMPACT_ORDER_DESIGN)")); \
 	  [shutil.copy(f, "$(COMPACT_ORDER_DIR)/rtl/") for f in d["files"]]; \
 	  d["files"] = ["$(COMPACT_ORDER_DIR)/rtl/" + f.split("/")[-1] for f in d["files"]]; \
 	  d["bench"]["plusargs"] = ["+test=workload"]; json.dump(d, open("$(COMPACT_ORDER_DIR)/design.json", "w"), indent=2)'
@@ -985,9 +993,9 @@ $(BUILD)/wdu_final.png: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=$@ WIRES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_final.log; exit 1)
 	@test -s $@
 
-# small pictures of the routed and the placed block, of revision B and of the
-# 1 GHz grade (cells and macros, wires left out, spare cells in green),
-# committed
+# small pictures of the routed and the placed block, of revision B, of the
+# 1 GHz grade and of the compact derivative (cells and macros, wires left
+# out, spare cells in green), committed
 doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=doc/wdu_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_layout.png -colors 16 doc/wdu_layout.png
@@ -997,7 +1005,9 @@ doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	convert doc/wdu_revb_layout.png -colors 16 doc/wdu_revb_layout.png
 	QT_QPA_PLATFORM=offscreen DEF=build/wdu_1ghz/final.def IMAGE=doc/wdu_1ghz_layout.png IMAGE_WIDTH=900 SPARES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_1ghz_layout.png -colors 16 doc/wdu_1ghz_layout.png
-	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png
+	QT_QPA_PLATFORM=offscreen DEF=build/wdu_compact/final.def IMAGE=doc/wdu_compact_layout.png IMAGE_WIDTH=900 SPARES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
+	convert doc/wdu_compact_layout.png -colors 16 doc/wdu_compact_layout.png
+	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png -a -s doc/wdu_compact_layout.png
 
 clean:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* $(BUILD)/8_*

@@ -472,3 +472,180 @@ simulation and the whole sign-off were left to the change's own runs.
        ``--fuzz=0``.
      - ``make signoff-mode3``; ``make mode3-bench-must-fail``
 
+
+Review of the compact derivative plan
+-------------------------------------
+
+The plan for the compact derivative was read, before its RTL and flow, by a
+reviewer who had only the requirements, the plan and the released project.
+The reviewer worked the in-order release of staging entries through the RTL
+(a split close with the repacked wave closing in the same beat, a fresh close
+in slot 1, a change from 64 to 32 with fewer than 8 positions, empty
+positions, wave64 halves, stalls on either ready, a core reset alone and the
+first cycle after it) and found no case that returns an entry out of order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CD-1
+     - ``make ci`` took 19 min 36 s alone with four bench builds of 196 to
+       238 s. The derivative's RTL needs its own bench in CI, which adds at
+       least one build and its runs, about 23 minutes in all.
+     - serious
+     - The derivative's bench takes the place of revision B's changed bench
+       in CI, since both have the same function at the same period. The
+       grade's changed bench still runs the base free list under the
+       changed function at 1.0 ns, and revision B's changed bench stays in
+       ``make signoff``.
+     - ``make ci`` timed alone in a fresh clone, in the release record
+   * - CD-2
+     - With the ring chosen by a design parameter or a define, sign-off
+       would simulate the ring while synthesis and equivalence, which read
+       only the file list, built the base free list; with a parameter, a
+       generate branch in the staging unit would rename the free lists'
+       registers in revision A and the grade, so their release 1.2 base
+       layouts and the release 1.3 metal patches would no longer rebuild.
+     - serious
+     - The derivative's file list names the ring's file in place of the
+       base free list. ``rtl/`` and the base file list are unchanged.
+     - ``make base-synthesis-check``, ``make eco-base-release-check``, the
+       derivative's equivalence check in its sign-off
+   * - CD-3
+     - With the locked bench's pending row ``*``, a derivative that fails a
+       locked bench run could land by listing the run as pending, since CI
+       runs only the lock, design and bench checks.
+     - serious
+     - The row stays, and no pending row may stand for the derivative's
+       lock, design, bench, coverage or mutants at release, which needs
+       SIGNOFF PASS with nothing pending.
+     - the release run with ``--record`` and an empty pending list
+   * - CD-4
+     - The plan's height of 87.5 um (154 row pairs, a core of
+       15,717 um\ :sup:`2`) gives 49.78% once the taps are counted, over
+       the band's ceiling of 49.5%.
+     - minor
+     - The outline is set from the synthesized and placed figures, in
+       whole row pairs. The review's estimate was 156 row pairs; the routed
+       figures gave 144 (see the record).
+     - floorplan check at 49% +- 0.5
+   * - CD-5
+     - The size check allows 1.5 times ``cells``, so the ceiling of 48,000
+       admits revision A's unchanged netlist and cannot show that the free
+       lists went.
+     - minor
+     - None in the ceiling, which stays at twice the estimate. The die
+       area and power goals bind, and the record gives synthesized cells by
+       unit before and after.
+     - goals ``die_area_um2`` and ``power_mw``, the record's table
+
+Review of the compact derivative
+--------------------------------
+
+A reviewer who had no part in the ring, the outline or the flow settings
+read the ring and the RTL that returns entries, the file list, the
+derivative's settings, the leakage stage, the make targets, the sign-off
+configuration, the specification's section and the run record. The
+reviewer worked the release cases above through the RTL again and found none
+that returns an entry out of order, synthesized revision A and the grade
+from release 1.3's commit (the checksums matched), rebuilt revision A's tree
+stage with the changed tree script (its DEF was identical), and ran the
+leakage stage on copies of the placed layout with raised margins. The bench,
+the equivalence, the hand-off and the released layouts were not run by the
+reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The README counted 681 delay cells among the 2,167 hold cells; the
+       flow's final report lists 841.
+     - minor
+     - Corrected to 841.
+     - the flow's final report
+   * - CR-2
+     - The record and the settings gave 49.3% as the figure of the
+       146-row-pair layout on 144 row pairs; that projection is 49.2%, and
+       49.28% is what the layout routed at 144 row pairs measured.
+     - minor
+     - Both figures are given apart.
+     - record *Compact derivative*, section Outline
+   * - CR-3
+     - The settings gave the spare grid's cells as 23.6 by 20.5 um, a
+       figure of the 152-row-pair outline; at 144 row pairs they are 23.6
+       by 19.4 um.
+     - minor
+     - Corrected.
+     - ``flow/settings_compact.tcl``
+   * - CR-4
+     - With a margin of 270 ps on a placement at +261.7 ps, the leakage
+       stage's loop found no moved cell on the paths under the margin, since
+       moved cells slowed them only by loading their nets, and the stage
+       stopped with an error. A path under the margin before the stage
+       could never pass, and a cell taken back was moved again in every
+       later round.
+     - minor
+     - The loop also takes back moved cells that load a net of a failing
+       path, holds paths to the lower of the margin and the slack before
+       the stage, and keeps a cell that was taken back in its flavor.
+     - the derivative's stage log (no cell taken back in the committed
+       flow)
+   * - CR-5
+     - A value of ``LEAKAGE_STAGE`` from the environment or the command line
+       put a leakage stage into revision A's build, or left its tree stage
+       without a start.
+     - minor
+     - Make sets the variable itself with ``override``, empty but for the
+       derivative, and both tests ask for ``yes``.
+     - ``make -n final LEAKAGE_STAGE=yes`` schedules no such stage
+   * - CR-6
+     - ``make equivalence DERIVATIVE=compact`` defaulted to revision A's
+       placed database; the grade had the same default.
+     - minor
+     - Each sets its own default netlist.
+     - ``make -n equivalence DERIVATIVE=compact``
+   * - CR-7
+     - The integration notes described the derivative's hand-off folder and
+       frame while no hand-off had been built, and ``make signoff-compact``
+       had not run as a whole.
+     - minor
+     - The hand-off was built and its pin check run before the release;
+       the release run runs ``make signoff-compact`` whole.
+     - record *Compact derivative*, record *Release 1.4*
+   * - CR-8
+     - The claim that the base syntheses are release 1.3's rested on the
+       checksum file and a must-fail case of its check.
+     - minor
+     - The record quotes a passing run; the release run runs the check.
+     - ``make base-synthesis-check``
+   * - CR-9
+     - The sign-off configuration's macro comment did not say that the
+       derivative's view drops the macro leakage.
+     - minor
+     - Said, with the specification's section.
+     - ``signoff/wdu_compact.toml``
+   * - CR-10
+     - The specification put the macros on the south core edge; they stand
+       on the first M4 track above it, 0.024 um higher.
+     - minor
+     - Corrected.
+     - floorplan check
+   * - CR-11
+     - The README and the index cited the first whole sign-off, which ended
+       on the record check before its rows existed, as the source of the
+       figures.
+     - minor
+     - They cite the recorded run, which gave SIGNOFF PASS with the same
+       figures.
+     - ``runs/signoff.csv``, record *Compact derivative*

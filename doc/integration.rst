@@ -269,3 +269,53 @@ setup, hold, power and drop of each changed layout are those of its base
 (run record *Late change of width mode 3*, and *Release 1.3* for the
 release run's figures).
 
+
+
+Release 1.4: the compact derivative
+-----------------------------------
+
+The compact derivative ``wdu_compact`` is a smaller, lower-power WDU for a
+later chip (*WDU specification*, section *Compact derivative*). It has
+release 1.3's function, width mode 3 on divergence alone, and it takes
+revision A's place at the interface: the same ports, every north and west pin
+of revision A in layer, shape and place, the same clocks, modes, outside
+delays, feed rule and share of the static drop. Its hand-off folder is
+``build/wdu_compact/handoff`` and its sign-off ``signoff/wdu_compact.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - compact derivative
+   * - width mode 3
+     - base: a second code for auto
+     - divergence alone
+   * - die, in revision A's frame
+     - (0, 0) to (193.32, 98.28) um
+     - (0, 16.20) to (193.32, 98.28) um
+   * - die area
+     - 18,999.5 um\ :sup:`2`
+     - 15,867.7 um\ :sup:`2`
+   * - power, workload at the full rate (estimate)
+     - 31.7 mW
+     - 27.0 mW
+   * - static drop, worst rail (estimate)
+     - 0.59%
+     - 0.66%
+   * - spare cells
+     - none
+     - 32 groups, listed in the folder's ``wdu_spares.txt``
+   * - chains
+     - revision A's 16
+     - its own 16, of 113 to 456 flip-flops
+
+The derivative's abstract and GDS are moved into its own frame, whose origin
+is its die's lower-left corner, as revision B's are, so a pin at (x, y) in
+revision A's frame lies at (x, y - 16.20) in the derivative's. The top's M8
+straps are assumed at revision A's pitch and offsets in revision A's frame,
+and the derivative's feed points are where they cross its M7 straps
+(``signoff/wdu_compact_feeds.toml``). The figures come from the run records
+*Compact derivative* and *Release 1.4*. The derivative's power counts each
+macro at exactly 1.5 mW; revision A's counts the kit view's 0.13 mW of
+leakage a macro on top, 1.29 mW in all.

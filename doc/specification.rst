@@ -806,3 +806,117 @@ the changed function is the RTL patch in the ``eco`` folder, which make
 applies to a copy, and the bench and the reference model take the changed
 function under the bench define ``WDU_MODE3_DIVERGENCE``.
 
+
+
+Compact derivative
+------------------
+
+The compact derivative ``wdu_compact`` is the WDU for a later chip that
+needs a smaller block drawing less power behind the same interface. It has
+release 1.3's function (width mode 3 on divergence alone), revision A's
+ports, pins, clocks, modes, constraints and port budgets, and it is signed
+off at 850 MHz to revision A's limits with a smaller die and power bound.
+Revision A, revision B, the grade and the changed layouts of release 1.3 are
+unaffected by it.
+
+Free lists as rings
+~~~~~~~~~~~~~~~~~~~
+
+Within one bank, staging entries come back in the order in which they were
+taken. The allocator takes a bank's entries in the order of the positions
+that it fills, and only one wave is open at a time, so the order in which
+entries are taken is close order, then position order. A split close takes
+the wave's positions 0 to 7, whose entries are older than those of the
+positions that move to the new open wave, and it closes ahead of the
+repacked wave, in the same beat or earlier. The issue reads the closed-wave
+table in close order and the beats of a wave in order, and the entries of a
+beat return when the beat is read. An empty position takes no entry and
+returns none, and a core reset empties the lists and the table together.
+
+Each bank's free list is then a ring of entry numbers with a head and a count
+of free entries. A pop takes the head and advances it, and a push returns the
+entry at the tail, head plus count modulo 128, so the list holds no entry
+storage. After a core reset the head is entry 0 and all 128 entries are free,
+as in the base free list, so the entry of each pop is the same in both. An
+assertion in the ring checks on every push that the returned entry is the
+tail entry, and a run with an out-of-order release planted fails on it.
+
+The ring is chosen by the file list alone. The derivative's file list names
+the ring, which keeps the module name and ports of the base free list, in
+place of the base file, beside the RTL of release 1.3's function. The base
+RTL and its file list are unchanged, and the syntheses of revision A and of
+the grade are the same netlists as in release 1.3.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps revision A's width and every north and west pin of
+revision A in layer, shape and place, and its height is cut from the south
+in whole row pairs, as revision B's strip is. At 144 row pairs of core
+(77.76 um) the routed cells, taps and macros fill 49% of the core, so the
+strip is 30 row pairs (16.20 um) and the die is 193.32 x 82.08 um
+(15,867.7 um\ :sup:`2`) in revision A's coordinate frame. Rows, tracks and
+straps keep revision A's offsets. The macros stand in revision A's facing
+pairs on the first M4 track above the south core edge, which has moved north
+by the strip (0.024 um above the edge), and the grid is revision A's, fed
+where the top's M8 straps cross the M7 straps.
+
+Hold, leakage and spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own synthesis, scan swap and stitch, with chains by
+clock gate as in the grade, and the grade's hold repair (delay cells at
+register and macro inputs where setup allows, 50 ps of setup slack kept on
+any padded path, repair after the tree only). Between placement and the
+tree, a stage moves logic cells and flip-flops in the low-Vt flavor to the
+regular flavor of the same size where their setup slack allows, with 100 ps
+of setup slack kept at SS. The regular-flavor flip-flops are slower from
+clock to output, which removes most hold misses of the scan links before
+hold repair runs. The clock network, the spare cells and the fill keep
+their flavor. The derivative carries revision B's spare groups, on an 8 by 4
+grid over its own core.
+
+The kit's macro view states 128.9 uW of leakage a macro, which sign-off
+would add to the 1.5 mW that the specification counts for each SRAM. The
+derivative's view drops it, so each macro counts at exactly 1.5 mW. The
+released layouts keep the view with which they were signed off, so their
+power figures include 1.29 mW of macro leakage.
+
+Differences from revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - compact derivative
+   * - function of width mode 3
+     - base
+     - release 1.3's, divergence alone
+   * - free lists
+     - 128 entries of storage a bank
+     - a head and a count a bank
+   * - die
+     - 193.32 x 98.28 um
+     - 193.32 x 82.08 um, south edge 16.20 um higher
+   * - die area limit
+     - 19,000 um\ :sup:`2`
+     - 17,500 um\ :sup:`2`
+   * - power limit
+     - none
+     - 29.5 mW on the workload at TT
+   * - cell ceiling of the size check
+     - 54,000
+     - 48,000
+   * - chains
+     - one serpentine of the core flip-flops
+     - by clock gate
+   * - spare cells
+     - none
+     - 32 groups
+
+Ports, pins, clocks, modes, uncertainty, on-chip variation, port budgets,
+the share of static drop, the routing layers, the Vt rule, the scan targets,
+the bench's throughput and latency goals, and the interface document are
+revision A's.

@@ -74,14 +74,17 @@ vt_summary before
 
 # rounds of falling slack
 # The scan flip-flops are barred from repairs, which must not add them, but
-# a flip-flop may change its flavor here.
+# a flip-flop may change its flavor here. A path that starts under the
+# margin is held to its own slack, and a cell once taken back stays.
 unset_dont_use [get_lib_cells */SDFH*_R]
+set margin [expr {min($leakage_setup_margin, [worst_slack -max])}]
 set moved [dict create]
+set kept [dict create]
 foreach bound $leakage_rounds {
   set round {}
   foreach candidate [candidates] {
     lassign $candidate name base
-    if {[worst_cell_slack $name] > $bound} {
+    if {![dict exists $kept $name] && [worst_cell_slack $name] > $bound} {
       lappend round [list $name $base]
     }
   }
@@ -91,20 +94,22 @@ foreach bound $leakage_rounds {
     dict set moved $name $base
   }
 
-  # cells on a path under the margin go back
+  # cells on a path under the margin, or loading one of its nets, go back
   set taken_back 0
   while {1} {
     set back {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $leakage_setup_margin -group_path_count 2000 \
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 \
       -endpoint_path_count 1] {
       foreach pin [[$path_end path] pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
           continue
         }
-        set name [[$iterm getInst] getName]
-        if {[dict exists $moved $name] && $name ni $back} {
-          lappend back $name
+        foreach load [[$iterm getNet] getITerms] {
+          set name [[$load getInst] getName]
+          if {[dict exists $moved $name] && $name ni $back} {
+            lappend back $name
+          }
         }
       }
     }
@@ -114,6 +119,7 @@ foreach bound $leakage_rounds {
     foreach name $back {
       replace_cell [get_cells [list $name]] [dict get $moved $name]_ASAP7_75t_L
       dict unset moved $name
+      dict set kept $name 1
     }
     incr taken_back [llength $back]
   }
@@ -127,8 +133,8 @@ report_power -corner tt
 report_power -corner ss
 vt_summary after
 puts "leakage recovery: [dict size $moved] cells moved to the regular flavor"
-if {[worst_slack -max -corner ss] < $leakage_setup_margin && [dict size $moved] > 0} {
-  error "setup at ss is under the margin after the recovery"
+if {[worst_slack -max] < $margin && [dict size $moved] > 0} {
+  error "setup is under the margin after the recovery"
 }
 
 report_timing_summary

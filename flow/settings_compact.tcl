@@ -4,8 +4,9 @@
 # take 1,046 um2 out of synthesis (6,039.6 um2 with macros, against 7,086.0),
 # and the hold method with the leakage stage about 280 um2 of hold cells. The
 # routed cells, taps and macros of a first outline of 146 row pairs measured
-# 7,224 um2, 48.5% of its core, at the floor of the band. At 144 row pairs
-# (77.76 um, 14,696.6 um2) the same layout is 49.3%. The strip is 30 row
+# 7,224 um2, 48.5% of its core, at the floor of the band, and would fill
+# 49.2% of 144 row pairs (77.76 um, 14,696.6 um2). The layout routed at 144
+# row pairs measures 49.3%. The strip is 30 row
 # pairs, 16.20 um. The die's south edge rises by the strip and its north edge
 # stays, so that revision A's pins keep their places.
 set strip_row_pairs 30
@@ -37,7 +38,7 @@ set hold_delay_cells {
 
 # spare cells
 # The derivative goes into a later chip, so its base layers carry revision
-# B's spare groups on an 8 by 4 grid over the core, about 23.6 by 20.5 um,
+# B's spare groups on an 8 by 4 grid over the core, about 23.6 by 19.4 um,
 # which keeps every logic cell within 30 um of each kind.
 set spare_cells {
   nand2 NAND2x1_ASAP7_75t_L 3

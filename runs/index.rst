@@ -486,6 +486,47 @@ that decided something follow the table.
      - 8,515
      - release_1_3
 
+   * - compact derivative, first look, 152 row pairs
+     - 9836915 (working tree)
+     - final
+     - +108.7
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 7,299
+     - compact_derivative
+   * - compact derivative, leakage stage before the tree, 146 row pairs
+     - 9836915 (working tree)
+     - final
+     - +247.5
+     - 0
+     - +9.6
+     - 
+     - 0
+     - 7,225
+     - compact_derivative
+   * - compact derivative, 144 row pairs
+     - 9836915 (working tree), the same files again at 785ec3a
+     - final
+     - +194.7
+     - 0
+     - +12.5
+     - 12 tracks
+     - 0
+     - 7,242
+     - compact_derivative
+   * - compact derivative, sign-off with ``--record``
+     - 785ec3a
+     - sign-off
+     - +215.7
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 7,179
+     - compact_derivative
+
 .. toctree::
 
    synthesis_size
@@ -509,3 +550,4 @@ that decided something follow the table.
    release_1_2
    mode3_change
    release_1_3
+   compact_derivative

@@ -50,6 +50,23 @@ wdu_1ghz_eco_mode3,setup_slack_ns,0.057414
 wdu_1ghz_eco_mode3,synth_cells,27073
 wdu_1ghz_eco_mode3,timed_endpoints,46918
 wdu_1ghz_eco_mode3,wire_length_um,340183
+wdu_compact,bench_close_latency_cycles,13
+wdu_compact,bench_cycles,7105
+wdu_compact,bench_lane_quads_per_cycle,2
+wdu_compact,bench_quads_per_cycle,2
+wdu_compact,cell_area_um2,4369.93
+wdu_compact,core_area_um2,14696.6
+wdu_compact,die_area_um2,15867.7
+wdu_compact,excepted_endpoints,268
+wdu_compact,exceptions,41
+wdu_compact,hold_slack_ns,0.009915
+wdu_compact,max_delays_ns,1.176
+wdu_compact,period_ns,1.176
+wdu_compact,power_mw,27.0134
+wdu_compact,setup_slack_ns,0.215662
+wdu_compact,synth_cells,19594
+wdu_compact,timed_endpoints,37812
+wdu_compact,wire_length_um,304978
 wdu_revb,bench_close_latency_cycles,13
 wdu_revb,bench_cycles,7105
 wdu_revb,bench_lane_quads_per_cycle,2

@@ -17,9 +17,11 @@ sdc = ["constraints/wdu_func.sdc"]
 name = "shift"
 sdc = ["constraints/wdu_shift.sdc"]
 
-# The kit's view charges 1.345 pJ on each clock edge, about 4.7 mW a macro, on
-# top of the specification's 1.5 mW; the flow derives this view without
-# internal power, with the same pins and timing.
+# The kit's view charges 1.345 pJ on each clock edge, about 4.7 mW a macro, and
+# states 128.9 uW of leakage, both on top of the specification's 1.5 mW; the
+# flow derives this view without internal power and, for the derivative
+# alone, without leakage, with the same pins and timing (specification,
+# Compact derivative).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]

@@ -12,14 +12,56 @@ so that it can take revision B's place in the top. Revision B and the grade
 carry spare cells in their base layers, and a metal-only ECO stage
 (`flow/eco_metal.tcl`, `eco/`) uses them for a late change. The first such
 change, in which width mode 3 decides on divergence alone, is made in metal
-on revision B and on the grade; revision A keeps the base function. The
-specification, interface, design review and integration notes are in `doc/`.
+on revision B and on the grade; revision A keeps the base function. A
+compact derivative, `wdu_compact`, has that changed function with ring free
+lists in a shorter outline with revision A's pins, and draws less power.
+The specification, interface, design review and integration notes are in
+`doc/`.
 
 ![routed block, cells and macros](doc/wdu_layout.png)
 
 Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
-[doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Both mark the spare
-cells in green.
+[doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Compact derivative:
+[doc/wdu_compact_layout.png](doc/wdu_compact_layout.png). These three mark
+the spare cells in green.
+
+## Release 1.4: the compact derivative
+
+The compact derivative is the WDU for a later chip that needs a smaller
+block with the same interface. It has release 1.3's function (width mode 3
+on divergence alone), revision A's ports, pins, clocks, constraints and
+port budgets, and its own locked limits: revision A's, with a die of at most
+17,500 um2 and at most 29.5 mW on the workload (specification, *Compact
+derivative*). Each bank's free list is a ring, a head and a count, since
+entries always return in the order in which they were taken, and an
+assertion checks every return. The ring is chosen by the derivative's file
+list (`design_compact.json`, `rtl/compact/wdu_free_list.sv`); `rtl/` and
+`design.json` are unchanged, and revision A's and the grade's syntheses are
+release 1.3's byte for byte. The flow (`make final DERIVATIVE=compact`) keeps
+revision A's width and cuts 30 row pairs from the south, repairs hold by the
+grade's method, moves low-Vt cells and flip-flops with setup slack to the
+regular flavor before the tree (`flow/leakage.tcl`), and carries revision
+B's spare groups.
+
+| figure | revision A | compact derivative |
+|---|---|---|
+| die | 193.32 x 98.28 um, 18,999.5 um2 | 193.32 x 82.08 um, 15,867.7 um2 (limit 17,500) |
+| synthesized cells | 27,166 | 19,604 (free lists 7,732 to 131) |
+| cell area, utilization | 5,870.6 um2, 49.29% | 4,369.9 um2, 49.28% |
+| hold cells | 6,049 (485.4 um2) | 2,167 (157.0 um2; limit 3,024) |
+| power, workload at TT (estimate) | 31.74 mW | 27.01 mW (limit 29.5) |
+| registers, clock tree, combinational, macros | 7.92, 2.54, 4.73, 16.55 mW | 5.87, 1.94, 3.99, 15.21 mW |
+| setup at SS (func, shift), hold at FF | +152.6, +948.9, +7.3 ps | +215.7, +959.4, +9.9 ps |
+| coverage, mutants | 99.6% and 98.2%; 90.0% and 100% | 100% and 99.0%; 93.3% and 100% |
+
+Of the 4.73 mW saved, 1.29 mW is the kit macro view's leakage, which
+revision A's figure counts on top of the specification's 1.5 mW a macro and
+the derivative's does not; counted as in revision A the derivative reads
+28.30 mW. Revision A's figures are from its sign-off in the release 1.3 run,
+the derivative's from its recorded sign-off (SIGNOFF PASS) on the tree of 785ec3a
+(`runs/compact_derivative.rst`, which also gives the cells by unit and the
+closure steps). The release run of 1.4 is recorded in `runs/release_1_4.rst`
+once made; until then release 1.4 is not declared.
 
 ## Release 1.3: width mode 3 on divergence alone
 
@@ -104,31 +146,34 @@ Figures from the release 1.3 run (`runs/release_1_3.rst`), the same as
 release 1.2's for all three base layouts; revision A gave them in releases
 1.0 to 1.2 too. The changed layouts of revision B and the grade have their
 bases' figures (table above). The grade's limits are revision B's but for
-the core period, the longest crossing bound and the outline.
+the core period, the longest crossing bound and the outline. The compact
+derivative's figures are from its recorded sign-off and own checks on the
+tree of 785ec3a (`runs/compact_derivative.rst`); its limits are revision A's with
+its own cell ceiling, die area and power.
 
-| target | limit | revision A | revision B | 1 GHz grade | from |
-|---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1.0 GHz (1.000 ns) | setup slack +152.6 ps (func), +948.9 ps (shift) | +171.3 ps, +951.9 ps | +57.4 ps, +818.5 ps | sign-off slack |
-| hold at FF | met in both modes | +7.3 ps | +8.5 ps | +9.1 ps | sign-off slack |
-| ring clock, scan shift | 100 MHz | met in both modes | met | met | sign-off slack |
-| scan enable, shift mode | slew, load and hold limits, 4 ns budget | worst slew 152.0 ps of 320 | 166.8 ps of 320 | 172.8 ps of 320 | sign-off slack and electrical, `make enable-report` |
-| sustained rate in and out | 2.0 quads a cycle | 2.0 and 2.0 | same RTL | 2.0 and 2.0 at 1.0 ns | bench `workload` |
-| closing quad to lane port, no contention | 14 cycles | 13 | same RTL | 13 at 1.0 ns | bench `latency` |
-| synthesized cells | at most 54,000 | 27,156 | revision A's netlist | 27,078 | sign-off size |
-| die area | at most 19,000 um2; the grade 17,225 um2 | 18,999.5 um2 (193.32 x 98.28 um) | 17,224.8 um2 (193.32 x 89.10 um) | 17,224.8 um2, revision B's | sign-off placement |
-| SLVT share | at most 32% of cells | 0.0% (14 cells) | 0.0% (18 cells) | 0.0% (17 cells) | `scripts/check_vt.tcl` |
-| utilization | 49%, 55% after the strip | 49.29% | 55.47%, spares included | 53.56%, spares included | `scripts/check_floorplan.tcl` |
-| static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.55% (estimate) | 0.71% (estimate) | sign-off ir |
-| routing layers | signals M1 to M7 | M2 to M7, nothing on M8 or M9 | same | same | sign-off routing, floorplan check |
-| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation passes | revision A's chains, shift simulation passes | its own 16 chains of 113 to 577, shift simulation passes | floorplan check, `make scan-sim` |
-| north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
-| DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.6% and 98.2% | same | same at 1.0 ns | sign-off coverage |
-| mutants | 85% and 70% | 90.0% and 100% | same | 90.0% and 100% at 1.0 ns | sign-off mutants |
-| spare cells (not a target) | | none | 544 and 32 tie cells, every listed unit within 22.3 um of each kind (bound 30 um) | 1,088 and 64 tie cells, within 17.0 um (bound 25 um) | `make spare-check` |
-| power (not a target) | | 31.7 mW (estimate) | 32.2 mW (estimate) | 33.9 mW (estimate) | sign-off power |
-| clk insertion and skew at SS (not a target) | | 258.0 ps, 23.8 ps | 262.7 ps, 15.8 ps | 254.7 ps, 20.6 ps | `make skew` |
-| hold cells (not a target) | | 6,049 | 6,201 | 2,813, 1,176 of them delay cells | the flow's final report |
+| target | limit | revision A | revision B | 1 GHz grade | compact derivative | from |
+|---|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1.0 GHz (1.000 ns) | setup slack +152.6 ps (func), +948.9 ps (shift) | +171.3 ps, +951.9 ps | +57.4 ps, +818.5 ps | +215.7 ps, +959.4 ps | sign-off slack |
+| hold at FF | met in both modes | +7.3 ps | +8.5 ps | +9.1 ps | +9.9 ps | sign-off slack |
+| ring clock, scan shift | 100 MHz | met in both modes | met | met | met | sign-off slack |
+| scan enable, shift mode | slew, load and hold limits, 4 ns budget | worst slew 152.0 ps of 320 | 166.8 ps of 320 | 172.8 ps of 320 | 182.9 ps of 320 | sign-off slack and electrical, `make enable-report` |
+| sustained rate in and out | 2.0 quads a cycle | 2.0 and 2.0 | same RTL | 2.0 and 2.0 at 1.0 ns | 2.0 and 2.0 | bench `workload` |
+| closing quad to lane port, no contention | 14 cycles | 13 | same RTL | 13 at 1.0 ns | 13 | bench `latency` |
+| synthesized cells | at most 54,000 | 27,156 | revision A's netlist | 27,078 | 19,594 (limit 48,000) | sign-off size |
+| die area | at most 19,000 um2; the grade 17,225 um2 | 18,999.5 um2 (193.32 x 98.28 um) | 17,224.8 um2 (193.32 x 89.10 um) | 17,224.8 um2, revision B's | 15,867.7 um2 (193.32 x 82.08 um; limit 17,500) | sign-off placement |
+| SLVT share | at most 32% of cells | 0.0% (14 cells) | 0.0% (18 cells) | 0.0% (17 cells) | 0.1% (20 cells) | `scripts/check_vt.tcl` |
+| utilization | 49%, 55% after the strip | 49.29% | 55.47%, spares included | 53.56%, spares included | 49.28%, spares included | `scripts/check_floorplan.tcl` |
+| static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.55% (estimate) | 0.71% (estimate) | 0.66% (estimate) | sign-off ir |
+| routing layers | signals M1 to M7 | M2 to M7, nothing on M8 or M9 | same | same | same | sign-off routing, floorplan check |
+| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation passes | revision A's chains, shift simulation passes | its own 16 chains of 113 to 577, shift simulation passes | its own 16 chains of 113 to 456, shift simulation passes | floorplan check, `make scan-sim` |
+| north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | 1,408 of 1,408 equal | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
+| DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
+| coverage | 90% of lines and branches | 99.6% and 98.2% | same | same at 1.0 ns | 100% and 99.0% | sign-off coverage |
+| mutants | 85% and 70% | 90.0% and 100% | same | 90.0% and 100% at 1.0 ns | 93.3% and 100% | sign-off mutants |
+| spare cells (not a target) | | none | 544 and 32 tie cells, every listed unit within 22.3 um of each kind (bound 30 um) | 1,088 and 64 tie cells, within 17.0 um (bound 25 um) | 544 and 32 tie cells, within 21.5 um (bound 30 um) | `make spare-check` |
+| power (not a target) | | 31.7 mW (estimate) | 32.2 mW (estimate) | 33.9 mW (estimate) | 27.0 mW (estimate; limit 29.5 mW) | sign-off power |
+| clk insertion and skew at SS (not a target) | | 258.0 ps, 23.8 ps | 262.7 ps, 15.8 ps | 254.7 ps, 20.6 ps | 237.3 ps, 15.6 ps | `make skew` |
+| hold cells (not a target) | | 6,049 | 6,201 | 2,813, 1,176 of them delay cells | 2,167, 841 of them delay cells (limit 3,024) | the flow's final report |
 
 ## State
 
@@ -172,8 +217,22 @@ Known weaknesses, found by the mutant check, by the runs and by reasoning,
 and left alone:
 
 - Entries always return to the free lists in the order in which they were
-  taken, so the two 128-entry free lists (1,792 flip-flops) never change
-  their contents and could be counters.
+  taken, so in revision A, revision B and the grade the two 128-entry free
+  lists (1,792 flip-flops) never change their contents; the mutant that
+  sticks their write at 0 survives there. The compact derivative replaces
+  them with rings; the released layouts keep them.
+- The compact derivative's leakage stage times setup with placement
+  parasitics and ideal clocks and keeps 100 ps at SS; it moves a cell by the
+  cell's own worst slack, so one round can move every cell of a path at
+  once (the worst slack at placement fell from +261.7 to +105.1 ps in the
+  stage's two rounds). It does not time hold, which the tree stage repairs after it.
+  The cells' leakage at TT is about 0.1% of the block's power, so the stage
+  saves power mainly through the flip-flops' lower internal power and the
+  hold cells that the slower flip-flops make unnecessary.
+- The derivative's power counts each macro at exactly 1.5 mW, while
+  revision A's, revision B's and the grade's count the kit view's 0.13 mW of
+  macro leakage on top (1.29 mW in all), as they were signed off. Compared
+  like for like, the derivative reads 28.30 mW.
 - Two pieces of the allocator's wave builder handle cases that no legal
   input reaches (slot 1 at position 15 in a double close, slot 1 in the old
   wave of a split beat).
@@ -197,9 +256,10 @@ and left alone:
   ring period, slower than the specified core period, which a synchronous
   design allows (`runs/mode3_change.rst`, Mutant 14).
 - `make ci` is near its 20-minute budget: 19 min 36 s alone on the machine
-  (`.ci/run` in a fresh clone at abe0ecb with an empty build), and 22 min
-  43 s in the release run beside the whole sign-off. Its four bench builds
-  take 196 to 271 s each.
+  at release 1.3 (`.ci/run` in a fresh clone at abe0ecb with an empty
+  build). Its four bench builds take 196 to 271 s each. Revision B's changed
+  bench left CI for the compact derivative's, which has the same function
+  at the same period with ring free lists; it still runs in `make signoff`.
 - The width mode 3 change needs six masks on revision B (M2 to M4, V1 to
   V3) and ten on the grade, where the router took three short patched nets
   up to M5 and M6; neither a cap at M4 in the detailed route nor a global
@@ -255,8 +315,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the 1 GHz grade's lock, design and bench checks with the bench at
-1.0 ns, the same three checks of the changed width mode 3 design at 1.176 ns
-and at 1.0 ns, the flow through global placement and the scan stitch, the
+1.0 ns, the same three checks of the compact derivative at 1.176 ns and of
+the grade's changed width mode 3 design at 1.0 ns, the flow through global
+placement and the scan stitch, the
 equivalence proof of the stitched netlist against the RTL, the early sign-off
 on that layout, the floorplan and Vt checks, the scan shift simulation, the
 four-state reset simulation and the hand-off pin check's own cases.
@@ -271,8 +332,14 @@ signoff-mode3`, with `GRADE=1GHZ` for the grade), which also holds the base
 to its hand-off and to release 1.2's checksums, checks the patched cone,
 proves the changed layout equal to the changed RTL and different from the
 base RTL, compares its GDS with the base's layer by layer, runs the own
-checks and writes its hand-off folder, and last applies the bad patches of
-`tests/cases/eco/`, each of which must be refused. The function-neutral
+checks and writes its hand-off folder, then applies the bad patches of
+`tests/cases/eco/`, each of which must be refused, and last builds and signs
+off the compact derivative (`make signoff-compact`, or any stage with
+`DERIVATIVE=compact`), with its own checks (`make own-checks-compact`), its
+hand-off folder, the run with an out-of-order release planted, which must
+fail on the ring's assertion (`make compact-order-must-fail`), and the
+syntheses of revision A and the grade against release 1.3's (`make
+base-synthesis-check`). The function-neutral
 trial on revision B (`make signoff-eco-trial`) is no longer part of `make
 signoff`. `make
 eco-metal ECO_PATCH=eco/NAME.patch` applies a patch to revision B (or, with
@@ -300,7 +367,8 @@ is not part of the repository.
 | `tb/` | the self-checking testbench and the reference model |
 | `tests/` | scan shift and four-state reset benches, and the project's own check cases |
 | `constraints/` | one SDC per mode |
-| `eco/` | metal-only patches, the RTL patch of the width mode 3 change, release 1.2's base checksums and the notes on writing a change |
+| `rtl/compact/` | the compact derivative's ring free list, which its file list names in place of `rtl/wdu_free_list.sv` |
+| `eco/` | metal-only patches, the RTL patch of the width mode 3 change, release 1.2's base checksums, release 1.3's synthesis checksums and the notes on writing a change |
 | `flow/` | one Tcl script per stage, settings, the pin file |
 | `scripts/` | the pin-file generator, the project's own checks and the hand-off scripts |
 | `tools/` | the tool-specific make include and scripts |
