@@ -649,3 +649,14 @@ reviewer.
      - They cite the recorded run, which gave SIGNOFF PASS with the same
        figures.
      - ``runs/signoff.csv``, record *Compact derivative*
+   * - CR-12
+     - After the fix of CR-4 the stage's comment said that a path starting
+       under the margin is held to its own slack, while the stage holds
+       every path to the lower of the margin and the worst slack before it.
+       With a margin of 270 ps on a copy of the placed layout, the endpoints
+       under 270 ps went from 3 to 5 and the stage passed.
+     - minor
+     - The comment and the specification say what the stage does. With the
+       committed margin of 100 ps and a placement at +261.7 ps the two
+       rules agree, and the rebuilt layout was byte-identical.
+     - ``flow/leakage.tcl``, the derivative's stage log

@@ -870,7 +870,8 @@ register and macro inputs where setup allows, 50 ps of setup slack kept on
 any padded path, repair after the tree only). Between placement and the
 tree, a stage moves logic cells and flip-flops in the low-Vt flavor to the
 regular flavor of the same size where their setup slack allows, with 100 ps
-of setup slack kept at SS. The regular-flavor flip-flops are slower from
+of setup slack kept at SS, or the worst slack before the stage where that
+is lower. The regular-flavor flip-flops are slower from
 clock to output, which removes most hold misses of the scan links before
 hold repair runs. The clock network, the spare cells and the fill keep
 their flavor. The derivative carries revision B's spare groups, on an 8 by 4

@@ -74,8 +74,9 @@ vt_summary before
 
 # rounds of falling slack
 # The scan flip-flops are barred from repairs, which must not add them, but
-# a flip-flop may change its flavor here. A path that starts under the
-# margin is held to its own slack, and a cell once taken back stays.
+# a flip-flop may change its flavor here. Every path is held to the margin,
+# or to the worst slack before the stage where that is lower, and a cell
+# once taken back stays.
 unset_dont_use [get_lib_cells */SDFH*_R]
 set margin [expr {min($leakage_setup_margin, [worst_slack -max])}]
 set moved [dict create]

@@ -202,6 +202,12 @@ wrote the derivative's rows of ``runs/signoff.csv``::
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF PASS wdu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A whole sign-off without ``--record`` at 626df72, on the layout rebuilt with
+the changed leakage stage, then passed the record check too, with the same
+figures::
+
+   SIGNOFF PASS wdu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Coverage was 100% of lines and 99.0% of branches, and 28 of 30 mutants were
 caught (93.3%, one more proved equivalent) with 20 of 20 control mutants.
 The two survivors are revision A's two allocator survivors (mutants 0 and 23
