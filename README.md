@@ -63,6 +63,15 @@ the derivative's from its recorded sign-off (SIGNOFF PASS) on the tree of 785ec3
 closure steps). The release run of 1.4 is recorded in `runs/release_1_4.rst`
 once made; until then release 1.4 is not declared.
 
+Closed: revision A, revision B and the grade, their release 1.2 base
+layouts and both changed layouts of release 1.3 are signed off, and the
+compact derivative is signed off (SIGNOFF PASS with `--record`, then 29 of
+29 at 626df72) with every own check passed; the function-neutral trial was
+signed off in release 1.2. Open: release 1.4's release run from a fresh
+clone. Nothing fails and `signoff/pending` is empty. The known weaknesses
+below stand, and figures that rest on the SRAM macros' typical-only view are
+estimates.
+
 ## Release 1.3: width mode 3 on divergence alone
 
 Release 1.3 is commit 9ec2169. Width mode 3, a second code for auto, becomes
@@ -133,12 +142,6 @@ Release 1.1 was commit ec09e01, which added the 1 GHz grade without spares
 (record `runs/release_1_1.rst`). Release 1.0 was commit c23b246, with
 revisions A and B at 850 MHz (record `runs/release_1_0.rst`). Releases are
 named by commit; the repository holds no release tags.
-
-Closed: revision A, revision B and the grade, their release 1.2 base
-layouts and both changed layouts of release 1.3 are signed off; the
-function-neutral trial was signed off in release 1.2. Open: nothing fails
-and `signoff/pending` is empty. The known weaknesses below stand, and
-figures that rest on the SRAM macros' typical-only view are estimates.
 
 ## Targets and results
 
