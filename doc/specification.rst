@@ -858,8 +858,14 @@ strip is 30 row pairs (16.20 um) and the die is 193.32 x 82.08 um
 (15,867.7 um\ :sup:`2`) in revision A's coordinate frame. Rows, tracks and
 straps keep revision A's offsets. The macros stand in revision A's facing
 pairs on the first M4 track above the south core edge, which has moved north
-by the strip (0.024 um above the edge), and the grid is revision A's, fed
-where the top's M8 straps cross the M7 straps.
+by the strip (0.024 um above the edge). The row is derived from the data
+flow as in revision A, each slice's pair facing its channel, and only its
+height follows the new edge, since the north band and the channels carry
+the same buses at the same width. The grid is revision A's, with straps of
+the same widths and pitches, fed where the top's M8 straps cross the M7
+straps. It was kept because the derivative draws less than revision A
+(27.0 mW against 31.7 mW, estimates) over a shorter core, and its static
+drop of 0.66% at sign-off sits well inside the block's 1.5%.
 
 Hold, leakage and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -216,6 +216,18 @@ check of it passed (`runs/release_1_3.rst`). The function-neutral trial on
 revision B was signed off in release 1.2 (`runs/eco_trial.rst`) and is no
 longer run by `make signoff`.
 
+The compact derivative is signed off (`wdu_compact`, 29 passed, 5 not
+applicable for the command's own reasons, at 626df72), with the lock, its
+own design, bench, coverage and mutants, and no pending row. Every own check
+of it passed: the floorplan check in its 48.5% to 49.5% band with revision
+A's west pin band, the Vt check, the comparison of its north and west pins
+with revision A's, skew and insertion, the scan shift simulation through its
+own chains, the four-state reset simulation of its final netlist, the spare
+check with its two bad layouts, the scan enable report and the hand-off pin
+check. The run with an out-of-order release planted fails on the ring's
+assertion, and revision A's and the grade's syntheses are release 1.3's
+(`runs/compact_derivative.rst`).
+
 Known weaknesses, found by the mutant check, by the runs and by reasoning,
 and left alone:
 
