@@ -526,6 +526,16 @@ that decided something follow the table.
      - 0
      - 7,179
      - compact_derivative
+   * - release 1.4, compact derivative
+     - 6244b08
+     - sign-off
+     - +215.7
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 7,179
+     - release_1_4
 
 .. toctree::
 
@@ -551,3 +561,4 @@ that decided something follow the table.
    mode3_change
    release_1_3
    compact_derivative
+   release_1_4

@@ -58,17 +58,24 @@ Of the 4.73 mW saved, 1.29 mW is the kit macro view's leakage, which
 revision A's figure counts on top of the specification's 1.5 mW a macro and
 the derivative's does not; counted as in revision A the derivative reads
 28.30 mW. Revision A's figures are from its sign-off in the release 1.3 run,
-the derivative's from its recorded sign-off (SIGNOFF PASS) on the tree of 785ec3a
-(`runs/compact_derivative.rst`, which also gives the cells by unit and the
-closure steps). The release run of 1.4 is recorded in `runs/release_1_4.rst`
-once made; until then release 1.4 is not declared.
+the derivative's from release 1.4's run, equal to its recorded sign-off on
+the tree of 785ec3a (`runs/compact_derivative.rst`, which also gives the
+cells by unit and the closure steps).
+
+Release 1.4 is commit 6244b08. Its release run, in one fresh clone with an
+empty build and an empty home folder (`runs/release_1_4.rst`), passed
+`.ci/run` (12 passed, 20 min 38 s alone) and then `make signoff
+SIGNOFF_FLAGS=--record` (3 h 17 min 36 s, status 0): SIGNOFF PASS for
+`wdu`, `wdu_revb`, `wdu_1ghz`, `wdu_revb_eco_mode3`, `wdu_1ghz_eco_mode3`
+and `wdu_compact`, every own check, the metal-only stage's refusal cases,
+the planted out-of-order release failing as it must, and the base
+syntheses equal to release 1.3's. Later commits hold records only.
 
 Closed: revision A, revision B and the grade, their release 1.2 base
 layouts and both changed layouts of release 1.3 are signed off, and the
-compact derivative is signed off (SIGNOFF PASS with `--record`, then 29 of
-29 at 626df72) with every own check passed; the function-neutral trial was
-signed off in release 1.2. Open: release 1.4's release run from a fresh
-clone. Nothing fails and `signoff/pending` is empty. The known weaknesses
+compact derivative is signed off (release 1.4's run at 6244b08) with every
+own check passed; the function-neutral trial was signed off in release 1.2.
+Open: nothing fails and `signoff/pending` is empty. The known weaknesses
 below stand, and figures that rest on the SRAM macros' typical-only view are
 estimates.
 
@@ -270,9 +277,9 @@ and left alone:
   bench's sender checks run one pass with the clk low phase stretched past a
   ring period, slower than the specified core period, which a synchronous
   design allows (`runs/mode3_change.rst`, Mutant 14).
-- `make ci` is near its 20-minute budget: 19 min 36 s alone on the machine
-  at release 1.3 (`.ci/run` in a fresh clone at abe0ecb with an empty
-  build). Its four bench builds take 196 to 271 s each. Revision B's changed
+- `make ci` is at its 20-minute budget: 20 min 38 s alone on the machine in
+  release 1.4's run (19 min 36 s at release 1.3). Its four bench builds take
+  196 to 271 s each, and vary by that much from run to run. Revision B's changed
   bench left CI for the compact derivative's, which has the same function
   at the same period with ring free lists; it still runs in `make signoff`.
 - The width mode 3 change needs six masks on revision B (M2 to M4, V1 to
