@@ -1,0 +1,107 @@
+# WDU square-slot derivative limits: ASAP7, 850 MHz at SS (0.63 V, 100 C), hold at FF,
+# with revision A's clocks and port budgets, the compact derivative's power bound, and the slot
+kind = "block"
+kit = "asap7"
+# a ceiling: twice the planned size of about 24,000 synthesized cells (the compact netlist)
+cells = 48000
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# the block's share of the 3% static drop; the top's grid takes the other 1.5%
+[limits]
+ir_drop_pct = 1.5
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+
+[routing]
+top_layer = "M7"
+
+[timing]
+max_delay_ns = 1.176
+
+# clocks: scan shift first, since the first entry that matches binds
+[[timing.clock]]
+name = ["clk", "ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# ports in scan shift
+[[timing.port]]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# functional ports, by interface
+[[timing.port]]
+name = ["quad_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["fb_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["desc_*", "lane_*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# every port, every mode
+[[timing.port]]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# throughput and latency from the testbench
+[[goal]]
+figure = "bench_quads_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_lane_quads_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_close_latency_cycles"
+max = 14
+
+# the chip's slot of at most 128 x 128 um; power as the compact derivative's
+[[goal]]
+figure = "die_area_um2"
+max = 16384
+
+[[goal]]
+figure = "power_mw"
+max = 29.5
