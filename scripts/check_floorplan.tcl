@@ -1,5 +1,99 @@
 source flow/common.tcl
 
+# floorplan rules, one a layout
+# An edge lists its interfaces in order along it, each bus least significant
+# bit first, or takes the rest of the pins in any order. A macro row stands
+# on a core edge and lists its places in order along it, each a bank, a
+# slice and an orientation. Aligned rows have their places in columns, and a
+# gap is the least width between two places of every row, or between the
+# core edge where the rows start and a place.
+set rules {
+  revision_a {
+    empty {south east}
+    edges {
+      north {
+        direction west_to_east
+        order spine
+        ports {
+          quad_valid quad_ready quad_header quad_bary
+          fb_valid fb_occupancy fb_divergence
+          desc_valid desc_ready desc_data
+          lane_valid lane_ready lane_header lane_data lane_last lane_half
+        }
+      }
+      west {
+        ports rest
+        north_share 0.4
+      }
+    }
+    macros {
+      summary "in 5 facing pairs, MY west and R0 east"
+      rows {
+        {
+          edge south
+          direction west_to_east
+          places {{0 0 MY} {1 0 R0} {0 1 MY} {1 1 R0} {0 2 MY} {1 2 R0} {0 3 MY} {1 3 R0} {0 4 MY} {1 4 R0}}
+        }
+      }
+    }
+  }
+  square {
+    die_side 128
+    empty south
+    edges {
+      west {
+        direction north_to_south
+        order intake
+        layers {M4 M6}
+        ports {quad_valid quad_ready quad_header quad_bary}
+      }
+      east {
+        direction north_to_south
+        order output
+        layers {M4 M6}
+        ports {
+          fb_valid fb_occupancy fb_divergence
+          desc_valid desc_ready desc_data
+          lane_valid lane_ready lane_header lane_data lane_last lane_half
+        }
+      }
+      north {
+        direction west_to_east
+        order "clock and test"
+        layers {M5 M7}
+        ports {
+          clk rst_n ring_clk ring_rst_n
+          ring_in_valid ring_in ring_out_valid ring_out
+          scan_en scan_in scan_out
+        }
+      }
+    }
+    macros {
+      summary "two facing pairs of a slice and one bank of slice 2 facing east in each row"
+      aligned 1
+      gaps {{edge 0 16 band} {0 1 16 channel} {2 3 16 channel}}
+      rows {
+        {
+          edge north
+          direction west_to_east
+          places {{0 0 MY} {1 0 R0} {0 1 MY} {1 1 R0} {0 2 MY}}
+        }
+        {
+          edge south
+          direction west_to_east
+          places {{0 3 MY} {1 3 R0} {0 4 MY} {1 4 R0} {1 2 MY}}
+        }
+      }
+    }
+  }
+}
+set rule_name [expr {[info exists ::env(FLOORPLAN_RULE)] ? $::env(FLOORPLAN_RULE) : "revision_a"}]
+if {![dict exists $rules $rule_name]} {
+  error "no floorplan rule $rule_name, only [join [dict keys $rules] {, }]"
+}
+set rule [dict get $rules $rule_name]
+puts "floorplan rule: $rule_name"
+
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -81,12 +175,30 @@ check keep-outs {
   format "no row within %s um of the %d macros" $macro_halo [llength [macros]]
 }
 
+# die sides
+if {[dict exists $rule die_side]} {
+  check die {
+    set limit [dict get $rule die_side]
+    set faults {}
+    foreach {extent size} [list wide [$die dx] high [$die dy]] {
+      if {$size > [ord::microns_to_dbu $limit]} {
+        lappend faults "[microns $size] um $extent"
+      }
+    }
+    if {[llength $faults] > 0} {
+      error "the die is [join $faults { and }], over the side limit of $limit um"
+    }
+    format "%s x %s um, each side at most %s um" [microns [$die dx]] [microns [$die dy]] $limit
+  }
+}
+
 # pin sides and order
-set north_order {
-  quad_valid quad_ready quad_header quad_bary
-  fb_valid fb_occupancy fb_divergence
-  desc_valid desc_ready desc_data
-  lane_valid lane_ready lane_header lane_data lane_last lane_half
+# the coordinate that grows along an edge in each direction, and the fault
+array set along {
+  west_to_east {1 1 west}
+  east_to_west {1 -1 east}
+  south_to_north {2 1 south}
+  north_to_south {2 -1 north}
 }
 check pins {
   set bits {}
@@ -114,91 +226,220 @@ check pins {
     }
     dict lappend sides $side $name
     regexp {^[^\[]+} $name base
-    dict set bits $name [list $base [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set layers [lsort -unique [lmap shape [[lindex $bpins 0] getBoxes] { [$shape getTechLayer] getName }]]
+    dict set bits $name [list $base [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $layers]
   }
-  foreach side {south east} {
+  set empty [dict get $rule empty]
+  foreach side $empty {
     if {[dict exists $sides $side]} {
       error "the $side edge holds [llength [dict get $sides $side]] pins, such as [lindex [dict get $sides $side] 0]"
     }
   }
+  set edges [dict get $rule edges]
+  dict for {side names} $sides {
+    if {![dict exists $edges $side] && $side ni $empty} {
+      error "the $side edge holds [llength $names] pins, such as [lindex $names 0], and the rule $rule_name has no pins there"
+    }
+  }
 
-  # north: interfaces in spine order, each bus least significant bit first
-  set expected {}
-  foreach base $north_order {
-    set width 0
-    dict for {name entry} $bits {
-      if {[lindex $entry 0] eq $base} {
-        incr width
+  set summary {}
+  dict for {side edge} $edges {
+    set held [expr {[dict exists $sides $side] ? [dict get $sides $side] : {}}]
+    set text "[llength $held] $side pins"
+
+    # interfaces in order, each bus least significant bit first
+    if {[dict get $edge ports] ne "rest"} {
+      set expected {}
+      foreach base [dict get $edge ports] {
+        set width 0
+        dict for {name entry} $bits {
+          if {[lindex $entry 0] eq $base} {
+            incr width
+          }
+        }
+        if {$width == 0} {
+          error "no port $base"
+        }
+        for {set bit 0} {$bit < $width} {incr bit} {
+          lappend expected [expr {$width == 1 && [dict exists $bits $base] ? $base : "$base\[$bit\]"}]
+        }
       }
+      if {[lsort $held] ne [lsort $expected]} {
+        set detail {}
+        foreach {kind names others} [list "of other interfaces" $held $expected "elsewhere" $expected $held] {
+          set odd {}
+          foreach name $names {
+            if {$name ni $others} {
+              lappend odd $name
+            }
+          }
+          if {[llength $odd] > 0} {
+            lappend detail "[llength $odd] pins $kind (such as [lindex $odd 0])"
+          }
+        }
+        error "the $side edge holds [llength $held] pins and its interfaces [llength $expected]: [join $detail { and }]"
+      }
+      lassign $along([dict get $edge direction]) axis sense behind
+      set previous ""
+      foreach name $expected {
+        set position [expr {$sense * [lindex [dict get $bits $name] $axis]}]
+        if {$previous ne "" && $position <= $sense * [lindex [dict get $bits $previous] $axis]} {
+          error "$name lies $behind of $previous"
+        }
+        set previous $name
+      }
+      append text " in [dict get $edge order] order"
     }
-    if {$width == 0} {
-      error "no port $base"
-    }
-    for {set bit 0} {$bit < $width} {incr bit} {
-      lappend expected [expr {$width == 1 && [dict exists $bits $base] ? $base : "$base\[$bit\]"}]
-    }
-  }
-  set north [dict get $sides north]
-  if {[lsort $north] ne [lsort $expected]} {
-    error "the north edge holds [llength $north] pins, the interfaces [llength $expected]"
-  }
-  set previous ""
-  foreach name $expected {
-    set x [lindex [dict get $bits $name] 1]
-    if {$previous ne "" && $x <= [lindex [dict get $bits $previous] 1]} {
-      error "$name lies west of $previous"
-    }
-    set previous $name
-  }
 
-  # west: the rest, in the northern 40% of the revision A height
-  set west [dict get $sides west]
-  set floor [expr {[$die yMax] - [ord::microns_to_dbu [expr {0.4 * $west_height}]]}]
-  foreach name $west {
-    if {[lindex [dict get $bits $name] 2] < $floor} {
-      error "$name lies below the northern 40% of the west edge"
+    # pin layers
+    if {[dict exists $edge layers]} {
+      set allowed [dict get $edge layers]
+      foreach name $held {
+        foreach layer [lindex [dict get $bits $name] 3] {
+          if {$layer ni $allowed} {
+            error "$name on the $side edge is on $layer, not [join $allowed { or }]"
+          }
+        }
+      }
+      append text " on [join $allowed { and }]"
     }
+
+    # band in the northern share
+    if {[dict exists $edge north_share]} {
+      set share [dict get $edge north_share]
+      set floor [expr {[$die yMax] - [ord::microns_to_dbu [expr {$share * $west_height}]]}]
+      foreach name $held {
+        if {[lindex [dict get $bits $name] 2] < $floor} {
+          error "$name lies below the northern [expr {round(100 * $share)}]% of the $side edge"
+        }
+      }
+      append text " above [microns $floor] um"
+    }
+    lappend summary $text
   }
-  format "%d north pins in spine order, %d west pins above %s um, none south or east" [llength $north] [llength $west] [microns $floor]
+  lappend summary "none [join $empty { or }]"
+  join $summary {, }
 }
 
-# macro orientation and pairs
-# West to east the pairs hold slices 0 to 4, bank 0 mirrored on the west. The
-# row stands on the south core edge, or less than an M4 pitch above it where
-# the edge lies between tracks, with every macro pin on a track.
+# macro orientation and places
+# Each row holds its places in order along its core edge, and stands on that
+# edge, or less than an M4 pitch from it where the edge lies between tracks,
+# with every macro pin on a track.
+array set facing {
+  south {above yMin 1}
+  north {below yMax -1}
+  west {"east of" xMin 1}
+  east {"west of" xMax -1}
+}
 check macros {
   check_macros
+  if {![dict exists $rule macros]} {
+    error "the rule $rule_name states no macro arrangement"
+  }
   lassign [lsearch -index 0 -inline $tracks M4] layer x_offset x_pitch y_offset y_pitch
   set track_pitch [ord::microns_to_dbu $y_pitch]
-  set lifts {}
-  set placed {}
+  set found {}
   foreach macro [macros] {
     if {![regexp {g_bank\\?\[(\d)\\?\].*g_slice\\?\[(\d)\\?\]} [$macro getName] match bank slice]} {
       error "cannot tell bank and slice of [$macro getName]"
     }
-    lappend placed [list [[$macro getBBox] xMin] $macro $bank $slice]
+    dict set found "$bank $slice" $macro
   }
-  set index 0
-  foreach entry [lsort -integer -index 0 $placed] {
-    lassign $entry x macro bank slice
-    set orientation [$macro getOrient]
-    if {$orientation ni {R0 MY}} {
-      error "[$macro getName] has orientation $orientation"
-    }
-    if {$slice != $index / 2 || $bank != $index % 2 || $orientation ne [expr {$bank == 0 ? "MY" : "R0"}]} {
-      error "[$macro getName] ($orientation) stands at place $index of the row"
-    }
-    set lift [expr {[[$macro getBBox] yMin] - [$core yMin]}]
-    if {$lift < 0 || $lift >= $track_pitch} {
-      error "[$macro getName] stands [microns $lift] um above the south core edge, not on its first M4 track"
-    }
-    lappend lifts $lift
-    incr index
+  set rows [dict get $rule macros rows]
+  set listed [concat {*}[lmap row $rows { lmap place [dict get $row places] { lrange $place 0 1 } }]]
+  if {[llength [lsort -unique $listed]] != [llength $listed] || [lsort $listed] ne [lsort [dict keys $found]]} {
+    error "the rule $rule_name places [llength $listed] macros, the layout holds [dict size $found]"
   }
-  if {[llength [lsort -unique $lifts]] != 1} {
-    error "the macros stand at [llength [lsort -unique $lifts]] heights"
+
+  set texts {}
+  set columns {}
+  set widths {}
+  foreach row $rows {
+    set edge [dict get $row edge]
+    lassign $facing($edge) relation bound sign
+    lassign $along([dict get $row direction]) axis sense
+    set places [dict get $row places]
+    set placed {}
+    foreach place $places {
+      set macro [dict get $found [lrange $place 0 1]]
+      set box [$macro getBBox]
+      set centre [expr {$axis == 1 ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+      lappend placed [list [expr {$sense * $centre}] $macro]
+    }
+    set lifts {}
+    set index 0
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $placed] {
+      set macro [lindex $entry 1]
+      set orientation [$macro getOrient]
+      regexp {g_bank\\?\[(\d)\\?\].*g_slice\\?\[(\d)\\?\]} [$macro getName] match bank slice
+      if {[list $bank $slice $orientation] ne [lindex $places $index]} {
+        error "[$macro getName] ($orientation) stands at place $index of the $edge row"
+      }
+      set lift [expr {$sign * ([[$macro getBBox] $bound] - [$core $bound])}]
+      if {$lift < 0 || $lift >= $track_pitch} {
+        error "[$macro getName] stands [microns $lift] um $relation the $edge core edge, not on its first M4 track"
+      }
+      lappend lifts $lift
+      lappend ordered $macro
+      incr index
+    }
+    if {[llength [lsort -unique $lifts]] != 1} {
+      error "the macros of the $edge row stand at [llength [lsort -unique $lifts]] distances from its edge"
+    }
+    lappend texts "[llength $places] macros [microns [lindex $lifts 0]] um $relation the $edge core edge"
+
+    # gaps along the row, from the end of one place to the start of the next
+    set start [lindex {{} xMin yMin} $axis]
+    set end [lindex {{} xMax yMax} $axis]
+    if {$sense < 0} {
+      lassign [list $end $start] start end
+    }
+    foreach gap [expr {[dict exists $rule macros gaps] ? [dict get $rule macros gaps] : {}}] {
+      lassign $gap from to least kind
+      set later [lindex $ordered $to]
+      if {$from eq "edge"} {
+        set width [expr {$sense * ([[$later getBBox] $start] - [$core $start])}]
+        set between "the [lindex [split [dict get $row direction] _] 0] core edge"
+      } else {
+        set earlier [lindex $ordered $from]
+        set width [expr {$sense * ([[$later getBBox] $start] - [[$earlier getBBox] $end])}]
+        set between [$earlier getName]
+      }
+      if {$width < [ord::microns_to_dbu $least]} {
+        error "the $kind between $between and [$later getName] is [microns $width] um, under $least um"
+      }
+      if {![dict exists $widths $kind] || $width < [lindex [dict get $widths $kind] 0]} {
+        dict set widths $kind [list $width $least]
+      }
+    }
+    lappend columns [lmap macro $ordered { [$macro getBBox] $start }]
   }
-  format "10 macros %s um above the south core edge with pins on M4 tracks, in 5 facing pairs, MY west and R0 east" [microns [lindex $lifts 0]]
+
+  # places in columns
+  set aligned [expr {[dict exists $rule macros aligned] && [dict get $rule macros aligned]}]
+  if {$aligned} {
+    set first [lindex $columns 0]
+    set reference [dict get [lindex $rows 0] edge]
+    foreach column [lrange $columns 1 end] row [lrange $rows 1 end] {
+      if {[llength $column] != [llength $first]} {
+        error "the [dict get $row edge] row holds [llength $column] places, the $reference row [llength $first]"
+      }
+      foreach position $column wanted $first index [lsearch -all $first *] {
+        if {$position != $wanted} {
+          error "place $index of the [dict get $row edge] row stands at [microns $position] um, of the $reference row at [microns $wanted] um"
+        }
+      }
+    }
+  }
+  set text [format "%s with pins on M4 tracks, %s" [join $texts {, }] [dict get $rule macros summary]]
+  if {$aligned} {
+    append text ", in columns"
+  }
+  if {[dict size $widths] > 0} {
+    append text ", narrowest [join [lmap {kind entry} $widths { format "%s %s um (at least %s)" $kind [microns [lindex $entry 0]] [lindex $entry 1] }] { and }]"
+  }
+  set text
 }
 
 # scan chains
