@@ -9,6 +9,9 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1GHZ"} {
 if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "compact"} {
   source flow/settings_compact.tcl
 }
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "square"} {
+  source flow/settings_square.tcl
+}
 
 proc read_libraries {{corners {ss ff}}} {
   global kit_dir vt_flavors

@@ -22,7 +22,28 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 repair_hold $tree_hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/6_grt_congestion.rpt
+set congestion_report $::env(BUILD)/reports/6_grt_congestion.rpt
+file delete -force $congestion_report
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $congestion_report
+set route_output [utl::teeStringEnd]
+
+# Overflow left for the detailed router, in gcell edges over the capacity
+# that the layer adjustment leaves. The router writes no report and no
+# message without one.
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflow_edges [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+if {[regexp {(\d+) gcell edges exceed} $route_output match edges]} {
+  set overflow_edges [expr {max($overflow_edges, $edges)}]
+}
+puts "global route overflow: $overflow_edges gcell edges"
+if {$route_overflow_limit ne "" && $overflow_edges > $route_overflow_limit} {
+  error "global route overflow: $overflow_edges gcell edges over the adjusted capacity, at most $route_overflow_limit before detailed routing"
+}
 
 # ASAP7's technology LEF has no antenna rules and the kit has no diode, so
 # the check stands where a repair would run.

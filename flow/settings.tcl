@@ -142,6 +142,9 @@ set spare_rows 0
 set spare_distance_bound 0
 
 # routing and fill
+# gcell edges over the adjusted capacity that the detailed route may start
+# with, not checked by default
+set route_overflow_limit ""
 set bottom_routing_layer M2
 set top_routing_layer M7
 # a gap is filled in the threshold flavor of its neighbors
