@@ -23,8 +23,20 @@ DESIGN_JSON = design_compact.json
 SYNTH_DIR = build/wdu_compact/synth
 EQ_DIR = build/wdu_compact/equivalence
 EQ_NETLIST ?= $(lastword $(wildcard build/wdu_compact/synth/wdu.v build/wdu_compact/wdu_scan.v build/wdu_compact/4_place.odb))
+# The square-slot derivative (specification, Square-slot derivative) has the
+# compact derivative's file list in a square outline of its own, with the
+# intake on the west edge and the outputs on the east, synthesized in its
+# own folder.
+else ifeq ($(DERIVATIVE),square)
+ifneq ($(GRADE),850MHZ)
+$(error the square-slot derivative runs at 850MHZ only)
+endif
+DESIGN_JSON = design_compact.json
+SYNTH_DIR = build/wdu_square/synth
+EQ_DIR = build/wdu_square/equivalence
+EQ_NETLIST ?= $(lastword $(wildcard build/wdu_square/synth/wdu.v build/wdu_square/wdu_scan.v build/wdu_square/4_place.odb))
 else ifneq ($(DERIVATIVE),)
-$(error DERIVATIVE is compact or empty, not $(DERIVATIVE))
+$(error DERIVATIVE is compact, square or empty, not $(DERIVATIVE))
 endif
 
 include tools/tools.mk
@@ -116,6 +128,22 @@ SPARE_START = $(BUILD)/3_stitch.odb
 PLACE_START = $(BUILD)/3_spares.odb
 FEEDS_FILE = signoff/wdu_compact_feeds.toml
 COMMON := flow/common.tcl flow/settings.tcl flow/settings_compact.tcl
+else ifeq ($(DERIVATIVE),square)
+ifneq ($(REVISION),A)
+$(error the square-slot derivative takes its outline by DERIVATIVE=square alone, without REVISION)
+endif
+override LEAKAGE_STAGE := yes
+BUILD ?= build/wdu_square
+FLOORPLAN_NETLIST = $(SYNTH_NETLIST)
+SCAN_SWAP = flow/scan_swap.tcl
+SPARE_START = $(BUILD)/3_stitch.odb
+PLACE_START = $(BUILD)/3_spares.odb
+FEEDS_FILE = signoff/wdu_square_feeds.toml
+COMMON := flow/common.tcl flow/settings.tcl flow/settings_square.tcl
+FLOORPLAN_SCRIPT = flow/floorplan_square.tcl
+PIN_FILE = flow/wdu_square_pins.tcl
+PIN_SCRIPT = scripts/pins_square.tcl
+PIN_SETTINGS = flow/settings.tcl flow/settings_square.tcl
 else ifeq ($(REVISION),B)
 BUILD ?= build/wdu_revb
 FLOORPLAN_NETLIST = $(REVISION_A_BUILD)/wdu_scan.v
@@ -135,18 +163,23 @@ else
 $(error REVISION is A or B, not $(REVISION))
 endif
 CTS_START = $(BUILD)/$(if $(filter yes,$(LEAKAGE_STAGE)),4_leakage,4_place).odb
+# every layout but the square's takes revision A's floorplan script and pins
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PIN_FILE ?= flow/wdu_pins.tcl
+PIN_SCRIPT ?= scripts/pins.tcl
+PIN_SETTINGS ?= flow/settings.tcl
 FUNC_SDC ?= constraints/wdu_func.sdc
 SHIFT_SDC ?= constraints/wdu_shift.sdc
 SCAN_STITCH ?= flow/scan_stitch.tcl
-SIGNOFF_CONFIG ?= $(if $(filter compact,$(DERIVATIVE)),signoff/wdu_compact.toml,signoff/wdu.toml)
+SIGNOFF_CONFIG ?= $(if $(DERIVATIVE),signoff/wdu_$(DERIVATIVE).toml,signoff/wdu.toml)
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_VIEW := $(BUILD)/views/fakeregfile_128x64.lib
-export GRADE REVISION DERIVATIVE BUILD CTS_START FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST SPARE_START PLACE_START MACRO_VIEW
+export GRADE REVISION DERIVATIVE BUILD CTS_START PIN_FILE FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST SPARE_START PLACE_START MACRO_VIEW
 export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
 .PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial eco-base-check spare-check spare-check-case eco-patch-cases
-.PHONY: cells-by-unit compact-order-must-fail own-checks-compact base-synthesis-check signoff-compact mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
+.PHONY: floorplan-rule-cases own-checks-square signoff-square signoff-square-layout signoff-square-checks placement-figures cells-by-unit compact-order-must-fail own-checks-compact base-synthesis-check signoff-compact mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -177,24 +210,55 @@ ci-flow: stitch
 
 # The test command: sign-off's lock, design, bench, coverage and mutant
 # checks, the compact derivative's bench, which has the changed width mode 3
-# at 1.176 ns, the grade's changed bench at 1.0 ns, the flow through the
-# stitch, the early sign-off on that layout and the project's own checks of
-# it. Revision B's changed bench, the same function at the same period as
-# the derivative's with the base free list, runs in make signoff.
+# at 1.176 ns, the grade's changed bench at 1.0 ns, the square-slot
+# derivative's lock and design, the flow through the stitch, the early
+# sign-off on that layout and the project's own checks of it. Revision B's
+# changed bench, the same function at the same period as the derivative's
+# with the base free list, runs in make signoff. The square-slot derivative
+# has the compact derivative's file list and bench, so its bench is not
+# built again.
+# The parts run CI_JOBS at a time, after the changed RTL that two of the
+# benches read, and each part's output is printed in one piece when it ends.
 CI_CHECKS = lock,design,bench,coverage,mutants
+CI_JOBS ?= 3
+CI_PARTS = ci-bench-wdu ci-bench-1ghz ci-flow ci-early ci-floorplan ci-vt ci-scan-sim ci-reset-sim \
+  ci-bench-compact ci-bench-1ghz-mode3 ci-design-square handoff-pin-cases
+.PHONY: $(CI_PARTS)
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-	signoff run signoff/wdu_1ghz.toml --only lock,design,bench
 	$(MAKE) mode3-rtl
+	$(MAKE) -j$(CI_JOBS) --output-sync=target $(CI_PARTS)
+	@echo "ci: $(words $(CI_PARTS)) passed, 0 failed"
+
+ci-bench-wdu:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+
+ci-bench-1ghz:
+	signoff run signoff/wdu_1ghz.toml --only lock,design,bench
+
+ci-bench-compact:
 	signoff run signoff/wdu_compact.toml --only lock,design,bench
+
+ci-bench-1ghz-mode3:
 	signoff run signoff/wdu_1ghz_eco_mode3.toml --only lock,design,bench
-	$(MAKE) ci-flow
+
+ci-design-square:
+	signoff run signoff/wdu_square.toml --only lock,design
+
+ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_stitch.def
+
+ci-floorplan: ci-flow
 	LAYOUT=$(BUILD)/3_stitch.odb $(PNR) scripts/check_floorplan.tcl
+
+ci-vt: ci-flow
 	LAYOUT=$(BUILD)/3_stitch.odb $(PNR) scripts/check_vt.tcl
-	$(MAKE) scan-sim reset-sim RESET_NETLIST=$(BUILD)/wdu_scan.v
-	$(MAKE) handoff-pin-cases
-	@echo "ci: 12 passed, 0 failed"
+
+# one after the other, since both make the simulator's cell variants
+ci-scan-sim: ci-flow
+	$(MAKE) scan-sim
+
+ci-reset-sim: ci-scan-sim
+	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/wdu_scan.v
 
 # Each stage reruns when the content of its inputs changes. A stamp holds
 # their checksums and is rewritten only when one of them differs.
@@ -229,16 +293,16 @@ $(MACRO_VIEW): $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # adds to the 1.5 mW. The derivative's view drops it too, so that each macro
 # counts at exactly 1.5 mW; the released layouts keep the view that they were
 # signed off with.
-ifeq ($(DERIVATIVE),compact)
+ifneq ($(filter compact square,$(DERIVATIVE)),)
 	sed -i 's/^\( *cell_leakage_power *:\).*/\1 0;/' $@
 	@if grep -Eq '^ *cell_leakage_power *: *[1-9]|leakage_power *\(' $@; then echo "leakage left in $@"; exit 1; fi
 endif
 
-$(BUILD)/stamps/floorplan.sha: $(FLOORPLAN_NETLIST) $(FUNC_SDC) $(MACRO_VIEW) $(COMMON) flow/floorplan.tcl flow/wdu_pins.tcl $(SCAN_SWAP) FORCE
+$(BUILD)/stamps/floorplan.sha: $(FLOORPLAN_NETLIST) $(FUNC_SDC) $(MACRO_VIEW) $(COMMON) $(FLOORPLAN_SCRIPT) $(PIN_FILE) $(SCAN_SWAP) FORCE
 	$(stamp)
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan.sha
-	$(call stage,1_floorplan,floorplan)
+	$(call stage,1_floorplan,$(basename $(notdir $(FLOORPLAN_SCRIPT))))
 
 $(BUILD)/stamps/gpl.sha: $(BUILD)/1_floorplan.odb $(FUNC_SDC) $(MACRO_VIEW) $(COMMON) flow/gpl.tcl FORCE
 	$(stamp)
@@ -379,8 +443,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wdu_$(corner).lib) $(VIEWS)/wdu
 # the list of their spare cells in that frame, with the spares that a change
 # has taken marked. A metal-only change adds its patch, and the change of
 # width mode 3 its changed RTL.
-SIGNOFF_NAME = $(if $(ECO_PATCH),$(notdir $(BUILD)),$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(filter compact,$(DERIVATIVE)),wdu_compact,$(if $(filter B,$(REVISION)),wdu_revb,wdu))))
-MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(if $(filter compact,$(DERIVATIVE)),COMPACT,$(REVISION)))$(if $(ECO_PATCH),-ECO-$(ECO_NAME))
+SIGNOFF_NAME = $(if $(ECO_PATCH),$(notdir $(BUILD)),$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,$(if $(DERIVATIVE),wdu_$(DERIVATIVE),$(if $(filter B,$(REVISION)),wdu_revb,wdu))))
+MANIFEST_REVISION = $(if $(filter 1GHZ,$(GRADE)),B-1GHZ,$(if $(DERIVATIVE),$(shell echo $(DERIVATIVE) | tr a-z A-Z),$(REVISION)))$(if $(ECO_PATCH),-ECO-$(ECO_NAME))
 SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
 handoff: views
 	rm -rf $(HANDOFF)
@@ -390,7 +454,7 @@ handoff: views
 	cp $(BUILD)/final.v $(HANDOFF)/wdu.v
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wdu_$(corner).lib $(VIEWS)/wdu_$(corner).spef) $(HANDOFF)/
 	cp $(VIEWS)/wdu_func.sdc $(VIEWS)/wdu_shift.sdc $(HANDOFF)/
-	cp flow/wdu_pins.tcl $(HANDOFF)/wdu_pins.tcl
+	cp $(PIN_FILE) $(HANDOFF)/wdu_pins.tcl
 	klayout -zz -r scripts/gds_frame.py -rd design=$(BUILD)/final.def -rd gds_in=$(BUILD)/final.gds \
 	  -rd gds_out=$(HANDOFF)/wdu.gds -rd top=wdu
 	python3 scripts/lef_frame.py $(HANDOFF)/wdu.def $(ABSTRACT_LEF) $(HANDOFF)/wdu.lef
@@ -444,6 +508,15 @@ path-classes:
 	CLASS_DB=$(CLASS_DB) $(if $(CLASS_SPEF),CLASS_SPEF=$(CLASS_SPEF)) $(PNR) scripts/path_classes.tcl \
 	  > $(BUILD)/logs/path_classes.log 2>&1 || (tail -n 20 $(BUILD)/logs/path_classes.log; exit 1)
 	grep -E '^(clock_tree|parasitics|class| )' $(BUILD)/logs/path_classes.log
+
+# bus wire length, port slack by interface and a global route of a placed
+# database, for the comparison of macro arrangements
+FIGURES_DB ?= $(BUILD)/4_place.odb
+placement-figures:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	FIGURES_DB=$(FIGURES_DB) FIGURES_CONGESTION=$(BUILD)/reports/placement_congestion.rpt $(PNR) scripts/placement_figures.tcl \
+	  > $(BUILD)/logs/placement_figures.log 2>&1 || (tail -n 20 $(BUILD)/logs/placement_figures.log; exit 1)
+	grep -E '^figures\.|^\[INFO GRT-0096\]|^(M[2-7]|Total) ' $(BUILD)/logs/placement_figures.log
 
 # clock insertion delay and skew on the final database, one corner a session
 skew: $(BUILD)/final.odb
@@ -611,11 +684,17 @@ base-synthesis-check:
 # an out-of-order release, and the base syntheses against release 1.3's.
 COMPACT_MAKE = $(MAKE) DERIVATIVE=compact BUILD=build/wdu_compact
 signoff-compact:
+	$(MAKE) signoff-compact-layout
+	$(MAKE) signoff-compact-checks
+
+signoff-compact-layout:
 	$(COMPACT_MAKE) clean
 	rm -rf build/wdu_compact/synth
 	$(COMPACT_MAKE) views picture
+
+signoff-compact-checks:
 	status=0; \
-	signoff run signoff/wdu_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call whole_signoff,signoff/wdu_compact.toml) || status=1; \
 	$(COMPACT_MAKE) own-checks-compact || status=1; \
 	$(COMPACT_MAKE) enable-report handoff || status=1; \
 	$(MAKE) compact-order-must-fail || status=1; \
@@ -627,11 +706,17 @@ signoff-compact:
 # BUILD is exported, so a nested make names the grade's folder itself.
 GRADE_MAKE = $(MAKE) GRADE=1GHZ BUILD=build/wdu_1ghz
 signoff-1ghz:
+	$(MAKE) signoff-1ghz-layout
+	$(MAKE) signoff-1ghz-checks
+
+signoff-1ghz-layout:
 	$(GRADE_MAKE) clean
 	rm -rf build/wdu_1ghz/synth
 	$(GRADE_MAKE) views picture
+
+signoff-1ghz-checks:
 	status=0; \
-	signoff run signoff/wdu_1ghz.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call whole_signoff,signoff/wdu_1ghz.toml) || status=1; \
 	$(GRADE_MAKE) own-checks-1ghz || status=1; \
 	$(GRADE_MAKE) enable-report handoff || status=1; \
 	exit $$status
@@ -640,10 +725,16 @@ signoff-1ghz:
 # views, then its sign-off, the project's own checks and its hand-off folder.
 REVISION_B_MAKE = $(MAKE) REVISION=B BUILD=build/wdu_revb
 signoff-revb:
+	$(MAKE) signoff-revb-layout
+	$(MAKE) signoff-revb-checks
+
+signoff-revb-layout:
 	$(REVISION_B_MAKE) clean
 	$(REVISION_B_MAKE) views picture
+
+signoff-revb-checks:
 	status=0; \
-	signoff run signoff/wdu_revb.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call whole_signoff,signoff/wdu_revb.toml) || status=1; \
 	$(REVISION_B_MAKE) own-checks-revb || status=1; \
 	$(REVISION_B_MAKE) enable-report handoff || status=1; \
 	exit $$status
@@ -923,9 +1014,11 @@ MODE3_CONFIG_REVB = signoff/wdu_revb_eco_mode3.toml
 MODE3_BASE_MAKE = $(MAKE) $(if $(filter 1GHZ,$(GRADE)),GRADE=1GHZ BUILD=build/wdu_1ghz,REVISION=B BUILD=build/wdu_revb) ECO_PATCH=
 MODE3_BUILD = build/$(if $(filter 1GHZ,$(GRADE)),wdu_1ghz,wdu_revb)_eco_mode3
 MODE3_MAKE = $(MAKE) $(if $(filter 1GHZ,$(GRADE)),GRADE=1GHZ,REVISION=B) ECO_PATCH=$(MODE3_PATCH) BUILD=$(MODE3_BUILD)
+# The changed RTL is made by mode3-rtl where it is out of date and never
+# deleted here, because the derivatives' file lists read it meanwhile.
 signoff-mode3:
 	$(MODE3_BASE_MAKE) final gds
-	rm -rf $(MODE3_BUILD) $(MODE3_RTL_DIR) $(MODE3_SYNTH_DIR)
+	rm -rf $(MODE3_BUILD) $(MODE3_SYNTH_DIR)
 	$(MAKE) mode3-synth
 	$(MODE3_MAKE) eco-metal views
 	failed=0; \
@@ -933,7 +1026,7 @@ signoff-mode3:
 	$(MAKE) eco-base-release-check || failed=$$((failed + 1)); \
 	$(MAKE) mode3-cone || failed=$$((failed + 1)); \
 	if [ "$(GRADE)" != 1GHZ ]; then $(MAKE) mode3-bench-must-fail || failed=$$((failed + 1)); fi; \
-	signoff run $(MODE3_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(call whole_signoff,$(MODE3_CONFIG)) || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) eco-equivalence || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) eco-gds-layers || failed=$$((failed + 1)); \
 	$(MODE3_MAKE) own-checks-eco || failed=$$((failed + 1)); \
@@ -941,41 +1034,235 @@ signoff-mode3:
 	echo "sign-off of the change of width mode 3 on $(notdir $(MODE3_BUILD)): $$failed failed"; \
 	test $$failed -eq 0
 
-# From a clean tree to the GDS and the views, then the whole sign-off, the
-# project's own checks and the hand-off folder, for revision A, revision B and
-# the 1 GHz grade; then the change of width mode 3 on revision B's and on the
-# grade's base, each signed off and handed off, the metal-only stage's
-# refusal cases, and the compact derivative, signed off and handed off. A sign-off takes many minutes and much memory, so one such
-# run at a time on a machine.
-signoff:
-	$(MAKE) clean
-	rm -rf $(SYNTH_DIR)
-	$(MAKE) views picture
+# The project's own checks of the square-slot derivative's final layout: the
+# square's floorplan rule with its own utilization and chains, Vt, clock
+# skew, scan shift, reset, the spare check with its two bad layouts, and the
+# floorplan rule's own bad layouts. Its pins are on other edges than revision
+# A's by design, so the comparison with revision A's pins does not apply.
+ifeq ($(DERIVATIVE),square)
+own-checks-square:
+	failed=0; \
+	LAYOUT=$(BUILD)/final.odb FLOORPLAN_RULE=square CHAIN_TABLE=$(BUILD)/scan_chains.tsv \
+	  $(PNR) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_vt.tcl || failed=$$((failed + 1)); \
+	$(MAKE) skew || failed=$$((failed + 1)); \
+	$(MAKE) scan-sim SIM_DIR=$(BUILD)/sim SCAN_NETLIST=$(BUILD)/final.v \
+	  SCAN_TABLE=$(BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
+	$(MAKE) reset-sim-netlist SIM_DIR=$(BUILD)/sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	$(MAKE) spare-check || failed=$$((failed + 1)); \
+	$(MAKE) spare-check-case || failed=$$((failed + 1)); \
+	$(MAKE) floorplan-rule-cases || failed=$$((failed + 1)); \
+	echo "own checks of the square-slot derivative: $$failed failed"; \
+	test $$failed -eq 0
+else
+own-checks-square:
+	@echo "$@: FAIL, run with DERIVATIVE=square"; exit 1
+endif
+
+# The floorplan rules on two bad layouts, which must fail: revision A's final
+# layout against the square's rule, whose faults name the die, the west pins
+# and a macro, and a copy of the square's layout in which quad_header and the
+# first 96 bits of quad_bary have exchanged their pins, whose only fault is
+# the pin order, naming quad_header.
+FLOORPLAN_CASE ?= $(BUILD)/floorplan_case.odb
+FLOORPLAN_CASE_LAYOUT ?= $(BUILD)/final.odb
+FLOORPLAN_CASE_BUS = quad_header
+FLOORPLAN_CASE_OTHER = quad_bary
+ifeq ($(DERIVATIVE),square)
+floorplan-rule-cases:
+	@mkdir -p $(dir $(FLOORPLAN_CASE))
+	@if output=$$(LAYOUT=$(REVISION_A_BUILD)/final.odb DERIVATIVE= BUILD=$(REVISION_A_BUILD) FLOORPLAN_RULE=square \
+	  $(PNR) scripts/check_floorplan.tcl 2>&1); then \
+	  echo "$$output"; echo "$@: revision A passed the square's rule, and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(FAIL|floorplan check)'; \
+	if ! echo "$$output" | grep -Eq '^floorplan check: 3 failed$$' \
+	  || ! echo "$$output" | grep -Eq '^FAIL die: the die is [0-9.]+ um wide, over the side limit of 128 um$$' \
+	  || ! echo "$$output" | grep -Eq '^FAIL pins: the west edge holds [0-9]+ pins and its interfaces 610: ' \
+	  || ! echo "$$output" | grep -Eq '^FAIL macros: u_staging\.g_bank.*g_slice.*u_macro '; then \
+	  echo "$@: revision A failed the square's rule without the die, pin and macro faults"; exit 1; \
+	fi; \
+	echo "$@: revision A fails the square's die, pin and macro rules, as it must"
+	LAYOUT=$(FLOORPLAN_CASE_LAYOUT) FLOORPLAN_CASE=$(FLOORPLAN_CASE) FLOORPLAN_CASE_BUS=$(FLOORPLAN_CASE_BUS) \
+	  FLOORPLAN_CASE_OTHER=$(FLOORPLAN_CASE_OTHER) $(PNR) scripts/floorplan_case.tcl
+	@if output=$$(LAYOUT=$(FLOORPLAN_CASE) FLOORPLAN_RULE=square $(PNR) scripts/check_floorplan.tcl 2>&1); then \
+	  echo "$$output"; echo "$@: passed with $(FLOORPLAN_CASE_BUS) out of order, and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(FAIL|floorplan check)'; \
+	if ! echo "$$output" | grep -Eq '^floorplan check: 1 failed$$' \
+	  || ! echo "$$output" | grep -Eq '^FAIL pins: .*\<$(FLOORPLAN_CASE_BUS)\['; then \
+	  echo "$@: failed without naming $(FLOORPLAN_CASE_BUS) alone"; exit 1; \
+	fi; \
+	echo "$@: fails with $(FLOORPLAN_CASE_BUS) out of order and names it, as it must"
+else
+floorplan-rule-cases:
+	@echo "$@: FAIL, run with DERIVATIVE=square"; exit 1
+endif
+
+# The square-slot derivative from its own synthesis to its GDS and views,
+# then its sign-off, the project's own checks and its hand-off folder.
+SQUARE_MAKE = $(MAKE) DERIVATIVE=square BUILD=build/wdu_square
+signoff-square:
+	$(MAKE) signoff-square-layout
+	$(MAKE) signoff-square-checks
+
+signoff-square-layout:
+	$(SQUARE_MAKE) clean
+	rm -rf build/wdu_square/synth
+	$(SQUARE_MAKE) views picture
+
+signoff-square-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) enable-report handoff || status=1; \
-	$(MAKE) signoff-revb || status=1; \
-	$(MAKE) signoff-1ghz || status=1; \
-	$(MAKE) signoff-mode3 || status=1; \
-	$(MAKE) signoff-mode3 GRADE=1GHZ || status=1; \
-	$(MAKE) eco-patch-cases REVISION=B || status=1; \
-	$(MAKE) signoff-compact || status=1; \
+	$(call whole_signoff,signoff/wdu_square.toml) || status=1; \
+	$(SQUARE_MAKE) own-checks-square || status=1; \
+	$(SQUARE_MAKE) enable-report handoff || status=1; \
 	exit $$status
 
+# From a clean tree to the GDS and the views, then the whole sign-off, the
+# project's own checks and the hand-off folder of every layout: revision A,
+# revision B, the 1 GHz grade, the change of width mode 3 on revision B's and
+# on the grade's base, the metal-only stage's refusal cases and the compact
+# derivative, with the release gates. The parts run as jobs, SIGNOFF_JOBS at a
+# time, each after the jobs whose files it reads. A job's output goes to
+# build/signoff_jobs/NAME.log. A job fails when it fails itself or when a job
+# that it needs has failed, every job runs, and any failure fails the target
+# at the end.
+# With MEASURE=1 the run is sampled from outside every 2 s, and the wall time
+# and peak memory of each stage and check go to build/signoff_resources.txt.
+SIGNOFF_RESOURCES = build/signoff_resources
+ifeq ($(MEASURE),1)
+signoff:
+	@mkdir -p build
+	$(MAKE) signoff MEASURE= & run=$$!; \
+	python3 scripts/resource_sampler.py --pid $$run --out $(SIGNOFF_RESOURCES).tsv & sampler=$$!; \
+	status=0; wait $$run || status=$$?; wait $$sampler; \
+	python3 scripts/resource_table.py $(SIGNOFF_RESOURCES).tsv > $(SIGNOFF_RESOURCES).txt || status=1; \
+	cat $(SIGNOFF_RESOURCES).txt; \
+	exit $$status
+else
+signoff:
+	rm -rf $(SIGNOFF_JOB_DIR) $(MODE3_RTL_DIR)
+	mkdir -p $(SIGNOFF_JOB_DIR)
+	$(MAKE) -j$(SIGNOFF_JOBS) --no-print-directory signoff-jobs || true
+	@passed=0; failed=0; \
+	for name in $(SIGNOFF_JOB_NAMES); do \
+	  if grep -qx pass $(SIGNOFF_JOB_DIR)/$$name.status 2>/dev/null; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$name failed, log $(SIGNOFF_JOB_DIR)/$$name.log"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed jobs passed, $$failed failed"; \
+	test $$failed -eq 0
+endif
+
+# each job one recipe at a time, its tools at 4 threads
+SIGNOFF_JOBS ?= 3
+SIGNOFF_JOB_DIR = build/signoff_jobs
+
+# Whole sign-off runs take the lock SIGNOFF_LOCK one at a time. A recorded run
+# rewrites runs/signoff.csv, so recorded runs never overlap. A whole run also
+# starts its checks side by side (routing, timing, power, coverage, mutants
+# and drc at once) on every core, and a check that runs out of time fails, so
+# unrecorded runs take the lock too unless SIGNOFF_SERIAL is no.
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_SERIAL ?= yes
+whole_signoff = { $(if $(filter --record,$(SIGNOFF_FLAGS))$(filter yes,$(SIGNOFF_SERIAL)),flock 9 &&) signoff run $(1) $(SIGNOFF_FLAGS) 9>&-; } 9>> $(SIGNOFF_LOCK)
+
+# jobs in the order in which they start
+SIGNOFF_JOB_NAMES = mode3-rtl wdu-stitch wdu-layout 1ghz-layout revb-layout compact-layout square-layout \
+  wdu-checks release-1-4 revb-checks 1ghz-checks eco-cases compact-checks square-checks mode3-revb mode3-1ghz
+
+# Revision B starts from revision A's stitched netlist, the own checks of
+# revision B, the grade and the compact derivative read revision A's final
+# DEF, and the square's floorplan rule is shown to fail on revision A's final
+# layout. A change of width mode 3 starts from its base's hand-off folder.
+job-wdu-layout job-revb-layout: job-wdu-stitch
+job-wdu-checks: job-wdu-layout
+job-revb-checks: job-revb-layout job-wdu-layout
+job-1ghz-checks: job-1ghz-layout job-wdu-layout
+job-compact-layout job-square-layout: job-mode3-rtl
+job-square-checks: job-square-layout job-wdu-layout
+job-compact-checks: job-compact-layout job-wdu-layout
+job-release-1-4: job-wdu-layout job-compact-layout
+job-eco-cases: job-revb-layout
+job-mode3-revb: job-revb-checks job-mode3-rtl
+job-mode3-1ghz: job-1ghz-checks job-mode3-rtl
+
+# each job's target, signoff-NAME where not named here
+job_mode3-rtl = mode3-rtl
+job_mode3-revb = signoff-mode3
+job_mode3-1ghz = signoff-mode3 GRADE=1GHZ
+job_eco-cases = eco-patch-cases REVISION=B
+job_release-1-4 = release-1-4-check
+
+.PHONY: signoff-jobs $(addprefix job-,$(SIGNOFF_JOB_NAMES)) release-1-4-check signoff-wdu-stitch signoff-wdu-layout signoff-wdu-checks
+.PHONY: signoff-revb-layout signoff-revb-checks signoff-1ghz-layout signoff-1ghz-checks signoff-compact-layout signoff-compact-checks
+signoff-jobs: $(addprefix job-,$(SIGNOFF_JOB_NAMES))
+
+# a job runs in a make of its own, one recipe at a time
+$(addprefix job-,$(SIGNOFF_JOB_NAMES)): job-%:
+	@mkdir -p $(SIGNOFF_JOB_DIR)
+	@log=$(SIGNOFF_JOB_DIR)/$*.log; \
+	for need in $(patsubst job-%,%,$(filter job-%,$^)); do \
+	  if ! grep -qx pass $(SIGNOFF_JOB_DIR)/$$need.status 2>/dev/null; then \
+	    echo "$* needs $$need, which failed" > $$log; echo fail > $(SIGNOFF_JOB_DIR)/$*.status; \
+	    echo "$*: FAIL, not run because $$need failed"; exit 0; \
+	  fi; \
+	done; \
+	echo "$*: started, log $$log"; \
+	start=$$(date +%s); \
+	if $(MAKE) -j1 $(or $(job_$*),signoff-$*) > $$log 2>&1; then \
+	  echo pass > $(SIGNOFF_JOB_DIR)/$*.status; echo "$*: passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo fail > $(SIGNOFF_JOB_DIR)/$*.status; echo "$*: FAIL after $$(( $$(date +%s) - start )) s, log $$log"; \
+	fi
+
+# Revision A: the stitch, which revision B starts from, the layout, then the
+# sign-off, the project's own checks and the hand-off folder.
+REVISION_A_MAKE = $(MAKE) GRADE=850MHZ REVISION=A DERIVATIVE= BUILD=$(REVISION_A_BUILD)
+signoff-wdu-stitch:
+	$(REVISION_A_MAKE) clean
+	rm -rf $(REVISION_A_BUILD)/synth
+	$(REVISION_A_MAKE) stitch
+
+signoff-wdu-layout:
+	$(REVISION_A_MAKE) views picture
+
+signoff-wdu-checks:
+	status=0; \
+	$(call whole_signoff,signoff/wdu.toml) || status=1; \
+	$(REVISION_A_MAKE) own-checks || status=1; \
+	$(REVISION_A_MAKE) enable-report handoff || status=1; \
+	exit $$status
+
+# Revision A's and the compact derivative's final DEF, netlist and parasitics
+# against release 1.4's.
+RELEASE_1_4_SUMS ?= eco/release_1_4.sha256
+release-1-4-check:
+	@test -s $(RELEASE_1_4_SUMS) || { echo "release 1.4: FAIL, no $(RELEASE_1_4_SUMS)"; exit 1; }
+	@lines=$$(grep -E '^[0-9a-f]{64}  build/(wdu|wdu_compact)/final\.(def|v|spef)$$' $(RELEASE_1_4_SUMS)); \
+	test $$(echo "$$lines" | grep -c .) -eq 6 || { echo "release 1.4: FAIL, $(RELEASE_1_4_SUMS) does not hold the six checksums"; exit 1; }; \
+	if echo "$$lines" | sha256sum --check --quiet; then \
+	  echo "release 1.4: PASS, the final DEF, netlist and parasitics of build/wdu and build/wdu_compact are release 1.4's"; \
+	else \
+	  echo "release 1.4: FAIL, a layout differs from release 1.4's"; exit 1; \
+	fi
+
 # feed points of the top's grid, generated into the sign-off configuration
-FEEDS_COMMAND = make feeds$(if $(filter B,$(REVISION)), REVISION=B)$(if $(filter 1GHZ,$(GRADE)), GRADE=1GHZ)$(if $(filter compact,$(DERIVATIVE)), DERIVATIVE=compact)
+FEEDS_COMMAND = make feeds$(if $(filter B,$(REVISION)), REVISION=B)$(if $(filter 1GHZ,$(GRADE)), GRADE=1GHZ)$(if $(DERIVATIVE), DERIVATIVE=$(DERIVATIVE))
 feeds: $(BUILD)/final.odb scripts/feed_points.tcl
 	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/feed_points.tcl > $(BUILD)/logs/feeds.log 2>&1 \
 	  || (tail -n 20 $(BUILD)/logs/feeds.log; exit 1)
 	{ echo "# generated by '$(FEEDS_COMMAND)' (scripts/feed_points.tcl) from the final layout"; \
 	  echo "[power]"; grep -E '^(sources|  \[|\]|#)' $(BUILD)/logs/feeds.log; } > $(FEEDS_FILE)
 
-# pin file, committed, from the spine order
+# pin file, committed, from the spine order, or with DERIVATIVE=square from
+# the square's edge rule
 pins:
 	@mkdir -p $(BUILD)
-	tclsh scripts/pins.tcl flow/settings.tcl > $(BUILD)/wdu_pins.tcl.new
-	mv $(BUILD)/wdu_pins.tcl.new flow/wdu_pins.tcl
+	tclsh $(PIN_SCRIPT) $(PIN_SETTINGS) > $(BUILD)/$(notdir $(PIN_FILE)).new
+	mv $(BUILD)/$(notdir $(PIN_FILE)).new $(PIN_FILE)
 
 # early sign-off on the placed DEF, or on the first global placement
 EARLY_DEF = $(if $(wildcard $(BUILD)/4_place.def),$(BUILD)/4_place.def,$(BUILD)/2_gpl.def)
@@ -1011,7 +1298,7 @@ doc-picture: $(BUILD)/final.odb flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* $(BUILD)/8_*
-	rm -rf $(BUILD)/final.* $(BUILD)/wdu_scan.v $(BUILD)/scan_chains.tsv $(BUILD)/handoff $(BUILD)/spare_case.odb
+	rm -rf $(BUILD)/final.* $(BUILD)/wdu_scan.v $(BUILD)/scan_chains.tsv $(BUILD)/handoff $(BUILD)/spare_case.odb $(BUILD)/floorplan_case.odb
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/views $(BUILD)/wdu_place.png $(BUILD)/wdu_final.png
 
 FORCE:
