@@ -510,11 +510,13 @@ path-classes:
 	grep -E '^(clock_tree|parasitics|class| )' $(BUILD)/logs/path_classes.log
 
 # bus wire length, port slack by interface and a global route of a placed
-# database, for the comparison of macro arrangements
+# database, for the comparison of macro arrangements, or with FIGURES_SPEF
+# the first two on a routed one
 FIGURES_DB ?= $(BUILD)/4_place.odb
 placement-figures:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	FIGURES_DB=$(FIGURES_DB) FIGURES_CONGESTION=$(BUILD)/reports/placement_congestion.rpt $(PNR) scripts/placement_figures.tcl \
+	FIGURES_DB=$(FIGURES_DB) $(if $(FIGURES_SPEF),FIGURES_SPEF=$(FIGURES_SPEF)) FIGURES_CONGESTION=$(BUILD)/reports/placement_congestion.rpt \
+	  $(PNR) scripts/placement_figures.tcl \
 	  > $(BUILD)/logs/placement_figures.log 2>&1 || (tail -n 20 $(BUILD)/logs/placement_figures.log; exit 1)
 	grep -E '^figures\.|^\[INFO GRT-0096\]|^(M[2-7]|Total) ' $(BUILD)/logs/placement_figures.log
 
@@ -778,7 +780,7 @@ signoff-eco-trial:
 	$(ECO_TRIAL_MAKE) eco-metal views
 	failed=0; \
 	$(MAKE) eco-base-check || failed=$$((failed + 1)); \
-	signoff run signoff/wdu_revb_eco_trial.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(call whole_signoff,signoff/wdu_revb_eco_trial.toml) || failed=$$((failed + 1)); \
 	$(ECO_TRIAL_MAKE) compare-pins || failed=$$((failed + 1)); \
 	$(ECO_TRIAL_MAKE) spare-check || failed=$$((failed + 1)); \
 	$(MAKE) eco-patch-cases REVISION=B || failed=$$((failed + 1)); \
@@ -1059,15 +1061,36 @@ own-checks-square:
 	@echo "$@: FAIL, run with DERIVATIVE=square"; exit 1
 endif
 
-# The floorplan rules on two bad layouts, which must fail: revision A's final
+# The floorplan rules on bad layouts, which must fail: revision A's final
 # layout against the square's rule, whose faults name the die, the west pins
-# and a macro, and a copy of the square's layout in which quad_header and the
-# first 96 bits of quad_bary have exchanged their pins, whose only fault is
-# the pin order, naming quad_header.
+# and a macro, and copies of the square's layout that each hold one fault,
+# which the square's rule must name in its only failed check. In the copies
+# quad_header and the first 96 bits of quad_bary have exchanged their pins
+# (pin order), bank 1 of slice 0 stands 5 um west in its channel (channel
+# under 16.16 um), bank 0 of slice 2 stands 4 um east in the east band (band
+# under 15.08 um), bank 1 of slice 3 stands one site east of its column, and
+# quad_valid is on M5 in its place. A moved macro has the rows under its halo
+# cut back, so that the keep-outs still hold.
 FLOORPLAN_CASE ?= $(BUILD)/floorplan_case.odb
 FLOORPLAN_CASE_LAYOUT ?= $(BUILD)/final.odb
 FLOORPLAN_CASE_BUS = quad_header
 FLOORPLAN_CASE_OTHER = quad_bary
+comma := ,
+macro_pattern = u_staging\.g_bank\\?\[$(1)\\?\]\.g_slice\\?\[$(2)\\?\]\.u_sram\.u_macro
+
+# one bad copy: $(1) its settings, $(2) its fault, $(3) its FAIL line
+define floorplan_copy_case
+	LAYOUT=$(FLOORPLAN_CASE_LAYOUT) FLOORPLAN_CASE=$(FLOORPLAN_CASE) $(1) $(PNR) scripts/floorplan_case.tcl
+	@if output=$$(LAYOUT=$(FLOORPLAN_CASE) FLOORPLAN_RULE=square $(PNR) scripts/check_floorplan.tcl 2>&1); then \
+	  echo "$$output"; echo "$@: passed with $(2), and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(FAIL|floorplan check)'; \
+	if ! echo "$$output" | grep -Eq '^floorplan check: 1 failed$$' || ! echo "$$output" | grep -Eq '$(3)'; then \
+	  echo "$@: failed without naming $(2) alone"; exit 1; \
+	fi; \
+	echo "$@: fails with $(2) and names it, as it must"
+endef
+
 ifeq ($(DERIVATIVE),square)
 floorplan-rule-cases:
 	@mkdir -p $(dir $(FLOORPLAN_CASE))
@@ -1083,17 +1106,11 @@ floorplan-rule-cases:
 	  echo "$@: revision A failed the square's rule without the die, pin and macro faults"; exit 1; \
 	fi; \
 	echo "$@: revision A fails the square's die, pin and macro rules, as it must"
-	LAYOUT=$(FLOORPLAN_CASE_LAYOUT) FLOORPLAN_CASE=$(FLOORPLAN_CASE) FLOORPLAN_CASE_BUS=$(FLOORPLAN_CASE_BUS) \
-	  FLOORPLAN_CASE_OTHER=$(FLOORPLAN_CASE_OTHER) $(PNR) scripts/floorplan_case.tcl
-	@if output=$$(LAYOUT=$(FLOORPLAN_CASE) FLOORPLAN_RULE=square $(PNR) scripts/check_floorplan.tcl 2>&1); then \
-	  echo "$$output"; echo "$@: passed with $(FLOORPLAN_CASE_BUS) out of order, and must fail"; exit 1; \
-	fi; \
-	echo "$$output" | grep -E '^(FAIL|floorplan check)'; \
-	if ! echo "$$output" | grep -Eq '^floorplan check: 1 failed$$' \
-	  || ! echo "$$output" | grep -Eq '^FAIL pins: .*\<$(FLOORPLAN_CASE_BUS)\['; then \
-	  echo "$@: failed without naming $(FLOORPLAN_CASE_BUS) alone"; exit 1; \
-	fi; \
-	echo "$@: fails with $(FLOORPLAN_CASE_BUS) out of order and names it, as it must"
+	$(call floorplan_copy_case,FLOORPLAN_CASE_KIND=bus FLOORPLAN_CASE_BUS=$(FLOORPLAN_CASE_BUS) FLOORPLAN_CASE_OTHER=$(FLOORPLAN_CASE_OTHER),$(FLOORPLAN_CASE_BUS) out of order,^FAIL pins: .*\<$(FLOORPLAN_CASE_BUS)\[)
+	$(call floorplan_copy_case,FLOORPLAN_CASE_KIND=move FLOORPLAN_CASE_MACRO="1 0" FLOORPLAN_CASE_SHIFT=-5,a narrow channel,^FAIL macros: the channel between $(call macro_pattern,0,0) and $(call macro_pattern,1,0) is 15\.216 um$(comma) under 16\.16 um$$)
+	$(call floorplan_copy_case,FLOORPLAN_CASE_KIND=move FLOORPLAN_CASE_MACRO="0 2" FLOORPLAN_CASE_SHIFT=4,a narrow east band,^FAIL macros: the east band between $(call macro_pattern,0,2) and the east core edge is 14\.748 um$(comma) under 15\.08 um$$)
+	$(call floorplan_copy_case,FLOORPLAN_CASE_KIND=move FLOORPLAN_CASE_MACRO="1 3" FLOORPLAN_CASE_SHIFT=0.054,a macro out of its column,^FAIL macros: $(call macro_pattern,1,3) at place 1 of the south row stands at 46\.990 um)
+	$(call floorplan_copy_case,FLOORPLAN_CASE_KIND=layer FLOORPLAN_CASE_PIN=quad_valid FLOORPLAN_CASE_LAYER=M5,a pin on M5,^FAIL pins: quad_valid on the west edge is on M5$(comma) not M4 or M6$$)
 else
 floorplan-rule-cases:
 	@echo "$@: FAIL, run with DERIVATIVE=square"; exit 1
@@ -1124,9 +1141,9 @@ signoff-square-checks:
 # on the grade's base, the metal-only stage's refusal cases and the compact
 # derivative, with the release gates. The parts run as jobs, SIGNOFF_JOBS at a
 # time, each after the jobs whose files it reads. A job's output goes to
-# build/signoff_jobs/NAME.log. A job fails when it fails itself or when a job
-# that it needs has failed, every job runs, and any failure fails the target
-# at the end.
+# build/signoff_jobs/NAME.log. A job fails when it fails itself, and a job
+# whose prerequisite failed is not run and counts as failed. Any failure
+# fails the target at the end.
 # With MEASURE=1 the run is sampled from outside every 2 s, and the wall time
 # and peak memory of each stage and check go to build/signoff_resources.txt.
 SIGNOFF_RESOURCES = build/signoff_resources
@@ -1281,8 +1298,8 @@ $(BUILD)/wdu_final.png: $(BUILD)/final.odb flow/picture.tcl
 	@test -s $@
 
 # small pictures of the routed and the placed block, of revision B, of the
-# 1 GHz grade and of the compact derivative (cells and macros, wires left
-# out, spare cells in green), committed
+# 1 GHz grade and of the two derivatives (cells and macros, wires left out,
+# spare cells in green), committed
 doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=doc/wdu_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_layout.png -colors 16 doc/wdu_layout.png
@@ -1294,7 +1311,9 @@ doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	convert doc/wdu_1ghz_layout.png -colors 16 doc/wdu_1ghz_layout.png
 	QT_QPA_PLATFORM=offscreen DEF=build/wdu_compact/final.def IMAGE=doc/wdu_compact_layout.png IMAGE_WIDTH=900 SPARES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_compact_layout.png -colors 16 doc/wdu_compact_layout.png
-	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png -a -s doc/wdu_compact_layout.png
+	QT_QPA_PLATFORM=offscreen DEF=build/wdu_square/final.def IMAGE=doc/wdu_square_layout.png IMAGE_WIDTH=600 SPARES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
+	convert doc/wdu_square_layout.png -colors 16 doc/wdu_square_layout.png
+	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png -a -s doc/wdu_compact_layout.png -a -s doc/wdu_square_layout.png
 
 clean:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* $(BUILD)/8_*

@@ -4,9 +4,11 @@ source flow/common.tcl
 # An edge lists its interfaces in order along it, each bus least significant
 # bit first, or takes the rest of the pins in any order. A macro row stands
 # on a core edge and lists its places in order along it, each a bank, a
-# slice and an orientation. Aligned rows have their places in columns, and a
-# gap is the least width between two places of every row, or between the
-# core edge where the rows start and a place.
+# slice and an orientation. Aligned rows have their places in columns. A gap
+# lies between two places of every row, or between a place and the core edge
+# where the rows start or end (edge). It must be wide enough for the flow's
+# narrowest row beside the macro halos, two halos in a channel between two
+# macros and one in a band at a core edge.
 set rules {
   revision_a {
     empty {south east}
@@ -71,7 +73,7 @@ set rules {
     macros {
       summary "two facing pairs of a slice and one bank of slice 2 facing east in each row"
       aligned 1
-      gaps {{edge 0 16 band} {0 1 16 channel} {2 3 16 channel}}
+      gaps {{edge 0} {0 1} {2 3} {4 edge}}
       rows {
         {
           edge north
@@ -395,25 +397,35 @@ check macros {
     if {$sense < 0} {
       lassign [list $end $start] start end
     }
+    lassign [split [dict get $row direction] _] origin - terminus
     foreach gap [expr {[dict exists $rule macros gaps] ? [dict get $rule macros gaps] : {}}] {
-      lassign $gap from to least kind
-      set later [lindex $ordered $to]
+      lassign $gap from to
+      set kind [expr {$from eq "edge" ? "$origin band" : $to eq "edge" ? "$terminus band" : "channel"}]
       if {$from eq "edge"} {
-        set width [expr {$sense * ([[$later getBBox] $start] - [$core $start])}]
-        set between "the [lindex [split [dict get $row direction] _] 0] core edge"
+        set low [$core $start]
+        set low_name "the $origin core edge"
       } else {
-        set earlier [lindex $ordered $from]
-        set width [expr {$sense * ([[$later getBBox] $start] - [[$earlier getBBox] $end])}]
-        set between [$earlier getName]
+        set low [[[lindex $ordered $from] getBBox] $end]
+        set low_name [[lindex $ordered $from] getName]
       }
+      if {$to eq "edge"} {
+        set high [$core $end]
+        set high_name "the $terminus core edge"
+      } else {
+        set high [[[lindex $ordered $to] getBBox] $start]
+        set high_name [[lindex $ordered $to] getName]
+      }
+      set halos [expr {$kind eq "channel" ? 2 : 1}]
+      set least [format %g [expr {$halos * $macro_halo + $row_min_width}]]
+      set width [expr {$sense * ($high - $low)}]
       if {$width < [ord::microns_to_dbu $least]} {
-        error "the $kind between $between and [$later getName] is [microns $width] um, under $least um"
+        error "the $kind between $low_name and $high_name is [microns $width] um, under $least um"
       }
       if {![dict exists $widths $kind] || $width < [lindex [dict get $widths $kind] 0]} {
         dict set widths $kind [list $width $least]
       }
     }
-    lappend columns [lmap macro $ordered { [$macro getBBox] $start }]
+    lappend columns [lmap macro $ordered { list [[$macro getBBox] $start] $macro }]
   }
 
   # places in columns
@@ -425,9 +437,12 @@ check macros {
       if {[llength $column] != [llength $first]} {
         error "the [dict get $row edge] row holds [llength $column] places, the $reference row [llength $first]"
       }
-      foreach position $column wanted $first index [lsearch -all $first *] {
-        if {$position != $wanted} {
-          error "place $index of the [dict get $row edge] row stands at [microns $position] um, of the $reference row at [microns $wanted] um"
+      foreach place $column wanted $first index [lsearch -all $first *] {
+        lassign $place position macro
+        lassign $wanted reference_position reference_macro
+        if {$position != $reference_position} {
+          error "[$macro getName] at place $index of the [dict get $row edge] row stands at [microns $position] um,\
+            [$reference_macro getName] of the $reference row at [microns $reference_position] um"
         }
       }
     }
@@ -437,7 +452,7 @@ check macros {
     append text ", in columns"
   }
   if {[dict size $widths] > 0} {
-    append text ", narrowest [join [lmap {kind entry} $widths { format "%s %s um (at least %s)" $kind [microns [lindex $entry 0]] [lindex $entry 1] }] { and }]"
+    append text ", narrowest [join [lmap {kind entry} $widths { format "%s %s um (at least %s)" $kind [microns [lindex $entry 0]] [lindex $entry 1] }] {, }]"
   }
   set text
 }

@@ -3,10 +3,19 @@ source flow/common.tcl
 if {![file readable $::env(FIGURES_DB)]} {
   error "placement figures: cannot read $::env(FIGURES_DB)"
 }
+# a routed layout is timed with its tree and extracted parasitics
+set spef [expr {[info exists ::env(FIGURES_SPEF)] ? $::env(FIGURES_SPEF) : ""}]
 read_libraries
 read_db $::env(FIGURES_DB)
+set ::clock_tree_built [expr {$spef ne ""}]
 read_constraints
-estimate_parasitics -placement
+if {$spef ne ""} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 proc half_perimeter {net} {
@@ -91,5 +100,8 @@ foreach {interface options} {
 puts [format "figures.setup worst %.1f ps tns %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
 
 # global route of the placed design at the flow's layer adjustment
+if {$spef ne ""} {
+  exit
+}
 set_layers
 global_route -congestion_report_file $::env(FIGURES_CONGESTION) -allow_congestion -verbose
