@@ -136,27 +136,16 @@ while {[llength $items] > $scan_enable_branch_fanout || $level == 0} {
   set span [ord::microns_to_dbu [expr {$scan_enable_branch_span * 2 ** ($level - 1)}]]
 }
 
-# trunk from the pin to the middle of the top branches
-# Without a port buffer, its first buffer stands in from the pin's edge, so
-# that the port drives one input.
+# trunk from the west pin to the middle of the top branches
+# Without a port buffer, its first buffer stands at the pin, so that the port
+# drives one input.
 if {$trunk_start ne "NULL"} {
   lassign [$trunk_start getLocation] start_x start_y
   set first_step 1
 } else {
   set pin_box [$enable_port getBBox]
-  set die [$block getDieArea]
-  set pin_offset [ord::microns_to_dbu $scan_enable_pin_offset]
-  set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set start_x [expr {[$pin_box xMax] + [ord::microns_to_dbu $scan_enable_pin_offset]}]
   set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {[$pin_box xMin] == [$die xMin]} {
-    set start_x [expr {[$pin_box xMax] + $pin_offset}]
-  } elseif {[$pin_box xMax] == [$die xMax]} {
-    set start_x [expr {[$pin_box xMin] - $pin_offset}]
-  } elseif {[$pin_box yMax] == [$die yMax]} {
-    set start_y [expr {[$pin_box yMin] - $pin_offset}]
-  } else {
-    set start_y [expr {[$pin_box yMax] + $pin_offset}]
-  }
   set first_step 0
 }
 set end_x [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 0 }]] / double([llength $items]))}]

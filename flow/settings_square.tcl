@@ -32,11 +32,9 @@ set control_pin_pitch 0.6
 # the logic in the band between them. Each row holds two facing pairs and one
 # macro that faces the east band. A channel between a facing pair is wide
 # enough for rows of cells and opens onto the band. The arrangement names
-# which macros share a row and a channel (see floorplan_square.tcl).
+# which macros share a row and a channel (see floorplan_square.tcl); the
+# other two were compared at placement and not chosen.
 set macro_arrangement slice_rows
-if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
-  set macro_arrangement $::env(MACRO_ARRANGEMENT)
-}
 # Beside each pin edge a strip of 2 um is kept from the global placement,
 # which cut the global route's overflow at the pin edges from 9 gcell edges
 # to 1. The channels are widened to hold it and still give rows of 14 um.
