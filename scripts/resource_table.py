@@ -95,12 +95,13 @@ def own_label(process):
     environment = process["env"]
     build = environment.get("BUILD", "")
     found = re.search(r"(?:^|[ /])flow/(\w+)\.tcl\b", argv)
-    if found and found.group(1) in STAGES and re.search(r"laypnr|openroad", argv):
+    if found and found.group(1) in STAGES:
         return build or "?", STAGES[found.group(1)]
-    if re.search(r"\bgatesyn\b", argv) and environment.get("SYNTH_REPORTS"):
+    # synthesis and equivalence are known by the variables that make gives them
+    if environment.get("SYNTH_REPORTS"):
         folder = environment["SYNTH_REPORTS"].rstrip("/")
         return (os.path.dirname(folder) if folder.endswith("/synth") else folder), "synthesis"
-    if "tools/eqcheck/run.sh" in argv or re.search(r"(^|/)eqcheck\b", argv):
+    if environment.get("EQ_NETLIST"):
         return build or "?", "equivalence"
     if "tests/gate/run_check.sh" in argv:
         log = argv.split("tests/gate/run_check.sh", 1)[1].split()
