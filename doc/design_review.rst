@@ -660,3 +660,255 @@ reviewer.
        committed margin of 100 ps and a placement at +261.7 ps the two
        rules agree, and the rebuilt layout was byte-identical.
      - ``flow/leakage.tcl``, the derivative's stage log
+
+Review of the square-slot derivative plan
+-----------------------------------------
+
+The plan for the square-slot derivative and for running ``make signoff``
+side by side was read, before its flow, by a reviewer who had the
+requirements, the plan, the released project, the kit's macro abstract and
+the locked limits, and who ran nothing. The east edge's 743 pins, the port
+budgets and the area and power goals were found to fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SQ-1
+     - Run side by side, the parts of ``make signoff`` share folders:
+       revision B's floorplan reads revision A's stitched netlist, which a
+       clean of revision A removes; the own checks of the grade and the
+       compact read revision A's final DEF; each change of width mode 3
+       needs its base's layout and hand-off; ``mode3-rtl`` deleted and
+       re-patched the RTL that the compact's file list reads; every
+       recorded run rewrites ``runs/signoff.csv``.
+     - serious
+     - The parts are jobs with make prerequisites (revision B after
+       revision A's stitch, the own checks after revision A's final layout,
+       each change after its base's hand-off). The mode 3 RTL is made once
+       and never deleted inside a job, the square has its own synthesis
+       folder, and whole sign-off runs take a lock one at a time.
+     - the release run side by side, its final DEF, netlist and parasitics
+       of every layout against the serial run's (record *Release 1.5*)
+   * - SQ-2
+     - Every released checksum was made at 4 threads, so another count
+       breaks the checksum gates; at 4 threads 15 cores take 3 jobs; no
+       record gave peak memory, and a killed or slowed check fails the
+       sign-off.
+     - serious
+     - Threads stay at 4. A serial run measures the wall time and peak
+       memory of every stage and check from outside (``MEASURE=1``), and
+       the job count follows from it.
+     - the measured table and the checksum gates in the release run
+       (record *Release 1.5*)
+   * - SQ-3
+     - The floorplan check encoded revision A's plan, so every own check of
+       the square would fail by construction, and the hand-off pin check
+       compares the layout only with the pin file that the new script
+       wrote, so a bus on the wrong edge or reversed would pass.
+     - serious
+     - The floorplan check has a rule table per layout, the square's with
+       edges, order and direction along each edge, the macro rows and die
+       sides of at most 128 um. The comparison with revision A's pins does
+       not apply to the square, whose pins are on other edges by design.
+     - floorplan check on the square; ``make floorplan-rule-cases``:
+       revision A's layout and a copy with ``quad_header`` and
+       ``quad_bary`` exchanged fail the square's rule
+   * - SQ-4
+     - The floorplan script read revision A's pin file by name, ``make
+       pins`` rewrote it for every layout and the settings were chosen by
+       the compact's name, so an edge-generic pin script would change the
+       released layouts and break the release 1.3 patches.
+     - serious
+     - The square's pin file, pin script, floorplan script and settings are
+       new files, chosen by ``PIN_FILE``, ``PIN_SCRIPT`` and
+       ``FLOORPLAN_SCRIPT``, whose defaults are revision A's files; the
+       hold, leakage and spare settings are copied. A release 1.4 gate
+       holds revision A's and the compact's final DEF, netlist and
+       parasitics.
+     - ``make eco-base-release-check`` (1.2), ``make base-synthesis-check``
+       (1.3) and ``make release-1-4-check`` in ``make signoff``
+   * - SQ-5
+     - A limits file derived from the compact's would differ from the
+       locked one and fail the lock check of every configuration, and the
+       area goal alone admits a die of 140 x 115 um.
+     - serious
+     - The locked file was copied as it stands in the first commit of the
+       work and is not edited; the floorplan check holds each side to
+       128 um.
+     - lock check in CI; floorplan check (die)
+   * - SQ-m1
+     - A core of 121 um assumed a 2.25 um margin.
+     - minor
+     - 225 row pairs and 2,250 sites, core 121.50 um, die 125.82 um,
+       confirmed by the routed figure of 49.05%.
+     - floorplan check (utilization)
+   * - SQ-m2
+     - Revision A's row scaled to the square gives channels of 7.6 um,
+       which hold no cells, and a pair's buses leave through its channel
+       or cross a macro on M6.
+     - minor
+     - Three arrangements with channels that open onto a logic band were
+       compared at placement, and two rows of facing slice pairs with
+       20.2 um channels were chosen.
+     - record *Square-slot derivative*; specification, *Square-slot
+       derivative*
+   * - SQ-m3
+     - Every released layout entered detailed routing with some gcell edges
+       over the adjusted capacity, and "no overflow" could be met by
+       changing the shared adjustment.
+     - minor
+     - The global route stage reports the edges over and stops above the
+       layout's limit; the adjustment is unchanged. Six attempts left at
+       best one edge one track over, which is listed in
+       ``signoff/pending``.
+     - global route stage log; record *Square-slot derivative*
+   * - SQ-m4
+     - Without the compact's macro view the square would count 1.29 mW of
+       macro leakage more.
+     - minor
+     - The square uses the compact's view, each macro at exactly 1.5 mW.
+     - sign-off power check (26.29 mW)
+   * - SQ-m5
+     - The spare check's must-fail case removes group ``spare_3_2``, which
+       a new grid might not have.
+     - minor
+     - The 5 by 5 grid has a group of that name.
+     - ``make spare-check-case DERIVATIVE=square``
+   * - SQ-m6
+     - The scan enable trunk started 3 um east of its pin; from a north pin
+       its first buffer would stand in the margin.
+     - minor
+     - None needed: the placement buffers every port before the enable
+       stage, so the trunk starts at the port buffer, which is legalized in
+       the rows below the north pin, 11.3 um from it. A change that started
+       the trunk in from the pin's edge was taken out again, since that
+       branch never runs (SR-5).
+     - ``make enable-report DERIVATIVE=square``
+   * - SQ-m7
+     - The side edges' pitch of 0.6 um would need 446 um for 743 pins, and
+       four benches side by side at 4 threads would be 16 threads on 15
+       cores, and need the mode 3 RTL first.
+     - minor
+     - The side edges use the north edge's spreading rule. ``make ci``
+       makes the mode 3 RTL first and runs its parts three at a time.
+     - pin file; ``make ci`` timed alone (record *Release 1.5*)
+
+Review of the square-slot derivative
+------------------------------------
+
+The pin plan, the macro arrangement, the side-by-side ``make signoff`` and
+``make ci``, the run record and the sign-off configuration were read by one
+reviewer who had no part in them, with the build outputs of the square and
+the compact derivative and light queries on them; nothing was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The square's rule accepted a channel of 16 um, while a channel holds
+       rows only from 14 um plus a 1.08 um halo on each side (16.16 um),
+       and it did not measure the band between the last macro of a row and
+       the east core edge, where the output registers stand.
+     - minor
+     - The limits are derived from the flow's halo and minimum row width
+       (16.16 um for a channel, 15.08 um for a band), and the east band is
+       measured.
+     - floorplan check on the square; ``make floorplan-rule-cases``
+   * - SR-2
+     - The gap, column and pin-layer parts of the square's rule had never
+       been seen to fail.
+     - minor
+     - Four more bad copies, each failing on that check alone: a macro
+       moved 5 um into its channel, one moved 4 um into the east band, a
+       south-row macro shifted by a site, a side pin on M5.
+     - ``make floorplan-rule-cases``
+   * - SR-3
+     - The side pins do not keep the 0.5 um inset at the south end, which
+       the script's comment and the documents stated: a pin that a strap
+       pushes south moves the rest, and ``lane_half``'s lower edge lies on
+       the core edge, the script's limit.
+     - minor
+     - The documents state the rule as the script applies it. The layout
+       was not changed.
+     - specification, *Square-slot derivative*; pin file
+   * - SR-4
+     - The pin script keeps pins clear of the core grid's straps only, so
+       four north pins stand in line with the north macros' own M5 straps
+       and the router takes them sideways.
+     - minor
+     - None in the layout, whose routes are clean; the documents name the
+       four pins.
+     - sign-off routing and DRC checks
+   * - SR-5
+     - The new branch that started the scan enable trunk in from a north
+       pin never runs, since the placement buffers every port first.
+     - minor
+     - Taken out; SQ-m6's cover is the port buffer's place.
+     - ``make enable-report DERIVATIVE=square``
+   * - SR-6
+     - The record spoke of a trunk of two buffers; the placement's repair
+       removed the one trunk buffer, as it does in revision A.
+     - minor
+     - The record and the specification say so.
+     - record *Square-slot derivative*
+   * - SR-7
+     - Hold at FF is +4.3 ps at sign-off, under the 5 ps that the routed
+       ECO keeps for the top's flat timing; only the flow's own timer reads
+       +5.7 ps.
+     - minor
+     - Stated in the integration notes and the README's known weaknesses.
+       The layout was not changed.
+     - integration notes, *Release 1.5*
+   * - SR-8
+     - ``runs/signoff.csv`` had no row for the square, so an unrecorded
+       sign-off ends on the record check.
+     - minor
+     - The recorded run's rows are committed.
+     - ``runs/signoff.csv``
+   * - SR-9
+     - The trial change's sign-off did not take the sign-off lock, and the
+       job graph's comment said that every job runs.
+     - minor
+     - It takes the lock; the comment says that a job whose prerequisite
+       failed is not run and counts as failed.
+     - ``Makefile``
+   * - SR-10
+     - The run sampler's table named three of the project's tools outside
+       ``tools/``.
+     - minor
+     - It knows synthesis and equivalence by the variables that make gives
+       them, and stages by their scripts.
+     - ``scripts/resource_table.py``
+   * - SR-11
+     - An environment variable chose the macro arrangement, which the
+       floorplan's stamp does not see.
+     - minor
+     - Taken out of the settings.
+     - ``flow/settings_square.tcl``
+   * - SR-12
+     - The changed shared flow files had rebuilt only the compact, so the
+       claim that the released layouts are unchanged had not been run.
+     - minor
+     - A serial ``make signoff`` rebuilt every layout and held them to the
+       release 1.2, 1.3 and 1.4 checksums.
+     - record *Release 1.5*
+   * - SR-13
+     - The specification section that the Makefile cites was not yet
+       committed, and the README spoke of a hand-off pin check with no
+       hand-off folder built.
+     - minor
+     - Committed together; the hand-off was built and its pin check passed
+       (1,408 pins, 0 mismatches).
+     - ``make handoff DERIVATIVE=square``

@@ -319,3 +319,61 @@ and the derivative's feed points are where they cross its M7 straps
 *Compact derivative* and *Release 1.4*. The derivative's power counts each
 macro at exactly 1.5 mW; revision A's counts the kit view's 0.13 mW of
 leakage a macro on top, 1.29 mW in all.
+
+Release 1.5: the square-slot derivative
+---------------------------------------
+
+The square-slot derivative ``wdu_square`` is the WDU for a chip that places
+each dispatcher in a slot of at most 128 x 128 um between its rasterizer on
+the west and its shader array on the east (*WDU specification*, section
+*Square-slot derivative*). It has the compact derivative's function, ports,
+clocks, modes, outside delays and share of the static drop, in a square
+outline with the interfaces on other edges. Its hand-off folder is
+``build/wdu_square/handoff`` and its sign-off ``signoff/wdu_square.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - square-slot derivative
+   * - die, in its own frame
+     - (0, 0) to (193.32, 82.08) um
+     - (0, 0) to (125.82, 125.82) um
+   * - die area
+     - 15,867.7 um\ :sup:`2`
+     - 15,830.7 um\ :sup:`2`
+   * - intake pins
+     - north edge, west to east
+     - west edge, north to south, on M4 and M6
+   * - feedback, descriptor and lane pins
+     - north edge, west to east
+     - east edge, north to south, on M4 and M6
+   * - clock, reset, ring and scan pins
+     - west edge, north to south, on M4 and M6
+     - north edge, west to east, on M5 and M7, between x = 46.7 and 79.1 um
+   * - power, workload at the full rate (estimate)
+     - 27.0 mW
+     - 26.3 mW
+   * - static drop, worst rail (estimate)
+     - 0.66%
+     - 1.04%
+   * - spare cells
+     - 32 groups
+     - 25 groups, listed in the folder's ``wdu_spares.txt``
+
+The die, the abstract, the GDS and the pin file share one frame, whose origin
+is the die's lower-left corner. Within an edge each bus runs least
+significant bit first, so ``quad_valid`` is the northernmost west pin and
+``lane_half`` the southernmost east pin. Side pins leave the edge on M4 and
+M6, so the top reaches them with horizontal wires on those layers and must
+keep M4 and M6 free of its own wiring in line with them outside the block.
+The top's M8 straps are assumed horizontal, VDD and VSS alternating, each net
+every 24 um from 6 um above the die's south edge, as for revision A, and the
+feed points are where they cross the square's M7 straps
+(``signoff/wdu_square_feeds.toml``). Hold at FF inside the square is
++4.3 ps at sign-off, under the 5 ps that the other layouts keep for flat
+timing at the top, which reads hold inside a block a few ps worse than the
+block alone; a top that times the square flat should check its hold there.
+The figures come from the run records *Square-slot derivative* and
+*Release 1.5*.

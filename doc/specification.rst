@@ -927,3 +927,153 @@ Ports, pins, clocks, modes, uncertainty, on-chip variation, port budgets,
 the share of static drop, the routing layers, the Vt rule, the scan targets,
 the bench's throughput and latency goals, and the interface document are
 revision A's.
+
+Square-slot derivative
+----------------------
+
+The square-slot derivative ``wdu_square`` is the WDU for a second chip of
+the family, which places each dispatcher in a slot of at most 128 x 128 um
+between its rasterizer on the west and its shader array on the east. It has
+the compact derivative's function and file list (release 1.3's function with
+ring free lists), the same clocks, modes, constraints and port budgets, and
+it is signed off at 850 MHz to the compact derivative's limits with a die
+area of at most 16,384 um\ :sup:`2`. The released layouts are unaffected by
+it: the square's pin file, pin script, floorplan script and settings are
+files of its own.
+
+Outline
+~~~~~~~
+
+The core is 2,250 sites by 225 row pairs, 121.50 um on each side, and the
+die 125.82 um on each side (15,830.7 um\ :sup:`2`) with the usual margin of
+2.16 um. The compact derivative's routed cells, taps and macros
+(7,242.5 um\ :sup:`2`) fill 49.06% of that core, and the routed square
+measures 49.05%. A core of 229 row pairs is the largest that the slot holds.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces, in order along the edge
+     - direction
+     - layers
+   * - west
+     - intake: ``quad_valid``, ``quad_ready``, ``quad_header``, ``quad_bary``
+     - north to south
+     - M4, M6
+   * - east
+     - feedback, descriptor, lane data, each in the interface document's
+       order: ``fb_valid``, ``fb_occupancy``, ``fb_divergence``,
+       ``desc_valid``, ``desc_ready``, ``desc_data``, ``lane_valid``,
+       ``lane_ready``, ``lane_header``, ``lane_data``, ``lane_last``,
+       ``lane_half``
+     - north to south
+     - M4, M6
+   * - north
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in``, ``ring_out_valid``, ``ring_out``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - west to east
+     - M5, M7
+   * - south
+     - none
+     -
+     -
+
+Each bus runs least significant bit first. The side edges follow revision
+A's north-edge rule: the pins are spread evenly over the core height less
+0.5 um at each end, alternate between the two layers, and each stands on the
+first free track of its layer at or past its share, at least 0.05 um from
+the pin before it and clear of the core grid's straps of its layer. A pin
+that a strap pushes past its share moves the pins after it too, so the last
+pins of each side edge reach into the southern 0.5 um, down to 2.17 um above
+the die's south edge on the east edge. The west edge has a pin every 0.20 um
+and the east edge every 0.16 um. The 55 north pins stand in the middle of the
+edge at revision A's west pitch of 0.6 um. Four of them (``ring_clk``,
+``ring_in[1]``, ``ring_out[6]`` and ``scan_in[7]``) stand in line with the
+north macros' own M5 straps, which end 2.1 um inside the die, and leave the
+edge sideways. The pin file ``flow/wdu_square_pins.tcl`` is written by
+``scripts/pins_square.tcl``.
+
+Macros
+~~~~~~
+
+The ten macros stand in two rows of five, one flush with the north core edge
+and one flush with the south, and the logic fills the band between them and
+a west band of 16 um beside the intake pins. Each row holds two facing pairs
+of one slice, bank 0 mirrored on the west and bank 1 on the east, and one
+bank of slice 2 whose pins face the east band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east (bank, slice)
+   * - north
+     - (0, 0) (1, 0), (0, 1) (1, 1), (0, 2)
+   * - south
+     - (0, 3) (1, 3), (0, 4) (1, 4), (1, 2)
+
+A pair's buses leave through the 20.2 um channel that its pins face, which
+holds rows of cells and opens onto the logic band, and the pair shares its
+slice's write data, as revision A's pairs do. The arrangement was chosen at
+placement over two others (run record *Square-slot derivative*). With bank 0
+in the north row and bank 1 in the south, the buses were a little shorter
+but all signal wiring 10% longer, since a bank's slices no longer share the
+intake data, and the global route stage ended 11 gcell edges over capacity
+against 1. With both rows back to back in the middle of the core, the read
+buses were twice as long, the output handshakes lost 150 ps and the trial
+global route was 626 edges over.
+
+Each macro's x position is a multiple of 0.216 um for MY and 0.064 um past
+one for R0, revision A's offset to the site grid and the M1 and M3 tracks,
+at which the router reaches every pin. A strip of 2 um beside each pin edge
+is kept from the global placement, to leave the pins' wires room.
+
+Grid, hold, leakage and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is revision A's, with straps of the same widths and pitches, fed
+where the top's M8 straps cross the M7 straps. Its static drop is 1.04% on
+VDD at sign-off, inside the block's 1.5%. The hold method, the leakage stage
+and the macro view without leakage are the compact derivative's, so each
+macro counts at exactly 1.5 mW. The spare groups are the compact
+derivative's, on a 5 by 5 grid over the square core, 24.3 um apart, which
+keeps every logic cell within 30 um of each kind. The scan enable enters
+through a port buffer in the rows below its north pin. The placement's
+repair removes the trunk buffer that the enable stage sets, as it does in
+revision A, so the port buffer drives the top branch 58.6 um away directly.
+
+Differences from the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - square-slot derivative
+   * - die
+     - 193.32 x 82.08 um
+     - 125.82 x 125.82 um, at most 128 um a side
+   * - die area limit
+     - 17,500 um\ :sup:`2`
+     - 16,384 um\ :sup:`2`
+   * - pins
+     - revision A's: interfaces on the north edge, the rest on the west
+     - intake west, outputs east, the rest north
+   * - macros
+     - one row on the south core edge
+     - two rows on the north and south core edges
+   * - spare cells
+     - 32 groups, 8 by 4
+     - 25 groups, 5 by 5
+
+The function, the file list and its synthesis, the clocks, modes,
+constraints, port budgets, the power bound, the share of static drop, the
+routing layers, the Vt rule, the scan targets, the chains by clock gate, the
+bench and its goals, and the interface document are the compact
+derivative's.

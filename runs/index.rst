@@ -536,6 +536,106 @@ that decided something follow the table.
      - 0
      - 7,179
      - release_1_4
+   * - square-slot derivative, first route, macros on the site grid
+     - 2540328 (working tree)
+     - route (extraction stopped)
+     - +237.6 (global route)
+     - 0
+     - +7.1 (global route)
+     - 1 edge
+     - 672
+     - 
+     - square_derivative
+   * - square-slot derivative, macros unrounded / on the M4 pitch
+     - 2540328 (working tree)
+     - route
+     - 
+     - 
+     - 
+     - 13 / 17 edges
+     - 1,028 / 1,365
+     - 
+     - square_derivative
+   * - square-slot derivative, revision A's macro offsets, 18 um channels
+     - 2540328 (working tree)
+     - route
+     - +226.5
+     - 0
+     - +4.6
+     - 9 edges
+     - 0
+     - 
+     - square_derivative
+   * - square-slot derivative, 2 um pin-edge keep-outs, 20.2 um channels
+     - 2540328 (working tree)
+     - route
+     - +193.7
+     - 0
+     - +5.7
+     - 1 edge
+     - 0
+     - 
+     - square_derivative
+   * - square-slot derivative, 3 um keep-outs
+     - 2540328 (working tree)
+     - route
+     - +227.1
+     - 0
+     - +1.8
+     - 2 edges
+     - 0
+     - 
+     - square_derivative
+   * - square-slot derivative, pin edges in open gcells (18 / 20.2 um channels)
+     - 2540328 (working tree)
+     - route
+     - +245.0 / +245.0
+     - 0
+     - +0.3 / +5.6
+     - 5 / 18 edges
+     - 0
+     - 
+     - square_derivative
+   * - square-slot derivative, 100 congestion rounds (18 / 20.2 um channels)
+     - 2540328 (working tree)
+     - route
+     - +226.5 / +193.7
+     - 0
+     - +4.6 / +5.7
+     - 9 / 1 edges
+     - 0
+     - 
+     - square_derivative
+   * - square-slot derivative, one mask tie cell a macro (18 / 20.2 um channels)
+     - 2540328 (working tree)
+     - route
+     - +227.8 / +194.6
+     - 0
+     - +2.0 / -0.7
+     - 7 / 3 edges
+     - 0
+     - 
+     - square_derivative
+   * - square-slot derivative, committed flow
+     - 3d55405
+     - final
+     - +193.7
+     - 0
+     - +5.7
+     - 1 edge
+     - 0
+     - 7,241
+     - square_derivative
+   * - square-slot derivative, sign-off
+     - 3d55405 (flow)
+     - sign-off
+     - +219.8
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 7,158
+     - square_derivative
 
 .. toctree::
 
@@ -561,4 +661,5 @@ that decided something follow the table.
    mode3_change
    release_1_3
    compact_derivative
+   square_derivative
    release_1_4

@@ -118,3 +118,20 @@ wdu_revb_eco_trial,setup_slack_ns,0.173539
 wdu_revb_eco_trial,synth_cells,27156
 wdu_revb_eco_trial,timed_endpoints,46918
 wdu_revb_eco_trial,wire_length_um,347726
+wdu_square,bench_close_latency_cycles,13
+wdu_square,bench_cycles,7105
+wdu_square,bench_lane_quads_per_cycle,2
+wdu_square,bench_quads_per_cycle,2
+wdu_square,cell_area_um2,4349.04
+wdu_square,core_area_um2,14762.2
+wdu_square,die_area_um2,15830.7
+wdu_square,excepted_endpoints,268
+wdu_square,exceptions,41
+wdu_square,hold_slack_ns,0.004291
+wdu_square,max_delays_ns,1.176
+wdu_square,period_ns,1.176
+wdu_square,power_mw,26.2855
+wdu_square,setup_slack_ns,0.219848
+wdu_square,synth_cells,19594
+wdu_square,timed_endpoints,37812
+wdu_square,wire_length_um,265127

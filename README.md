@@ -14,16 +14,60 @@ carry spare cells in their base layers, and a metal-only ECO stage
 change, in which width mode 3 decides on divergence alone, is made in metal
 on revision B and on the grade; revision A keeps the base function. A
 compact derivative, `wdu_compact`, has that changed function with ring free
-lists in a shorter outline with revision A's pins, and draws less power.
-The specification, interface, design review and integration notes are in
-`doc/`.
+lists in a shorter outline with revision A's pins, and draws less power. The
+square-slot derivative, `wdu_square`, has the compact derivative's function
+in a square die of 125.82 um with the intake on the west edge and the
+outputs on the east. The specification, interface, design review and
+integration notes are in `doc/`.
 
 ![routed block, cells and macros](doc/wdu_layout.png)
 
 Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
 [doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Compact derivative:
-[doc/wdu_compact_layout.png](doc/wdu_compact_layout.png). These three mark
-the spare cells in green.
+[doc/wdu_compact_layout.png](doc/wdu_compact_layout.png). Square-slot
+derivative: [doc/wdu_square_layout.png](doc/wdu_square_layout.png). These
+four mark the spare cells in green.
+
+## Release 1.5: the square-slot derivative
+
+The square-slot derivative is the WDU for a chip that places each dispatcher
+in a slot of at most 128 x 128 um between its rasterizer on the west and its
+shader array on the east. It has the compact derivative's function and file
+list, clocks, constraints and port budgets, and its own locked limits: the
+compact derivative's, with a die of at most 16,384 um2 (specification,
+*Square-slot derivative*). The intake enters on the west edge and the
+feedback, descriptor and lane data leave on the east, each read from north
+to south, and the clocks, reset, ring and scan stand on the north edge
+(`scripts/pins_square.tcl`, `flow/wdu_square_pins.tcl`). The ten macros stand
+in two rows on the north and south core edges, each of two facing slice
+pairs and one bank of slice 2, with the logic in the band between them
+(`flow/floorplan_square.tcl`); this arrangement was chosen at placement over
+two others. The flow (`make final DERIVATIVE=square`) has its own synthesis,
+the compact derivative's hold method, leakage stage and macro view, and 25
+spare groups on a 5 by 5 grid. The released layouts keep their own files.
+
+| figure | compact derivative | square-slot derivative |
+|---|---|---|
+| die | 193.32 x 82.08 um, 15,867.7 um2 | 125.82 x 125.82 um, 15,830.7 um2 (limit 16,384, sides 128) |
+| cell area, utilization | 4,369.9 um2, 49.28% | 4,349.0 um2, 49.05% |
+| routed wire | 304,978 um | 265,127 um |
+| global route, gcell edges over when detailed routing starts | 6 | 1 (target 0, listed) |
+| setup at SS (func, shift), hold at FF | +215.7, +959.4, +9.9 ps | +219.8, +908.5, +4.3 ps |
+| power, workload at TT (estimate) | 27.01 mW | 26.29 mW (limit 29.5) |
+| registers, clock tree, combinational, macros | 5.87, 1.94, 3.99, 15.21 mW | 5.94, 1.93, 3.24, 15.18 mW |
+| static drop, worst rail (estimate) | 0.66% | 1.04% (limit 1.5%) |
+| hold cells | 2,167 (157.0 um2) | 1,755 (138.8 um2) |
+| coverage, mutants | 100% and 99.0%; 93.3% and 100% | the same bench and RTL: 100% and 99.0%; 93.3% and 100% |
+
+The square's figures are from its recorded sign-off on the tree of 3d55405
+(`runs/square_derivative.rst`, which also compares the macro arrangements
+and gives the closure steps), the compact's from release 1.4's run.
+
+`make signoff` now runs its parts as jobs side by side (`SIGNOFF_JOBS`,
+3 by default), each after the jobs whose files it reads, with whole sign-off
+runs one at a time, and it checks revision A's and the compact's final
+layouts against release 1.4's checksums beside the release 1.2 and 1.3
+gates. `make ci` runs its parts three at a time.
 
 ## Release 1.4: the compact derivative
 
@@ -235,8 +279,44 @@ check. The run with an out-of-order release planted fails on the ring's
 assertion, and revision A's and the grade's syntheses are release 1.3's
 (`runs/compact_derivative.rst`).
 
+The square-slot derivative is signed off (`wdu_square`, SIGNOFF PASS with
+28 passed and 6 not applicable for the command's own reasons, the record
+check among them on the recording run, on the layout of 3d55405's flow),
+with the lock, its design, bench, coverage and mutants,
+and no pending row of the sign-off command. Every own check of it passed:
+the floorplan check under the square's rule (edges, order and direction
+along each edge, pin layers, the macro rows, die sides of at most 128 um)
+with its two bad layouts, the Vt check, skew and insertion, the scan shift
+simulation through its own chains, the four-state reset simulation of its
+final netlist, the spare check with its two bad layouts, the scan enable
+report and the hand-off pin check. The comparison with revision A's pins
+does not apply, since its pins are on other edges by design. One target of
+the project's own is missed and listed in `signoff/pending`: its global route
+ends one gcell edge over the adjusted capacity, against none.
+
 Known weaknesses, found by the mutant check, by the runs and by reasoning,
 and left alone:
+
+- The square-slot derivative's global route ends with one gcell edge one
+  track over the capacity that the shared layer adjustment leaves, at a
+  macro's pin edge, against a target of none; six attempts did not reach
+  zero (`runs/square_derivative.rst`), and the item stands in
+  `signoff/pending`. Detailed routing finishes with no violation. The
+  compact derivative, as released, ended its first global route 12 gcell
+  edges over and entered detailed routing 6 edges over; its layout stays as
+  released.
+- The square's hold slack at FF is +4.3 ps at sign-off, the thinnest of the
+  layouts and under the 5 ps that the others keep for the top's flat
+  timing, on a macro write-data input that the routed ECO holds at 5 ps by
+  the flow's own timer. The integration notes say so.
+- The square's pin script keeps pins clear of the core grid's straps only:
+  four north pins stand in line with the north macros' own M5 straps and
+  leave the edge sideways, and the side pins that straps push south are not
+  spread back, so the last pins of each side edge stand in the southern
+  0.5 um inset. The routes are clean.
+- The run sampler (`MEASURE=1`) looks every 2 s, so steps shorter than that
+  are missed, and it sums the memory of a process tree, which counts shared
+  pages more than once; its peaks are upper bounds.
 
 - Entries always return to the free lists in the order in which they were
   taken, so in revision A, revision B and the grade the two 128-entry free
@@ -335,40 +415,47 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
+It makes the changed RTL of width mode 3 first and then runs its parts three
+at a time: the sign-off command's lock, design, bench, coverage and mutant
 checks, the 1 GHz grade's lock, design and bench checks with the bench at
 1.0 ns, the same three checks of the compact derivative at 1.176 ns and of
-the grade's changed width mode 3 design at 1.0 ns, the flow through global
-placement and the scan stitch, the
-equivalence proof of the stitched netlist against the RTL, the early sign-off
-on that layout, the floorplan and Vt checks, the scan shift simulation, the
-four-state reset simulation and the hand-off pin check's own cases.
+the grade's changed width mode 3 design at 1.0 ns, the square-slot
+derivative's lock and design checks (its bench is the compact's), the flow
+through global placement and the scan stitch, the equivalence proof of the
+stitched netlist against the RTL, the early sign-off on that layout, the
+floorplan and Vt checks, the scan shift simulation, the four-state reset
+simulation and the hand-off pin check's own cases.
 
-`make signoff` rebuilds every stage from a clean build to GDS and the views,
-runs the whole sign-off, the project's own checks (`make own-checks`), the
-scan enable report and the hand-off folder, for revision A, then for
-revision B (`make signoff-revb`, or any stage with `REVISION=B`), then for
-the 1 GHz grade (`make signoff-1ghz`, or any stage with `GRADE=1GHZ`), then
-for the width mode 3 change on revision B and on the grade (`make
-signoff-mode3`, with `GRADE=1GHZ` for the grade), which also holds the base
-to its hand-off and to release 1.2's checksums, checks the patched cone,
-proves the changed layout equal to the changed RTL and different from the
-base RTL, compares its GDS with the base's layer by layer, runs the own
-checks and writes its hand-off folder, then applies the bad patches of
-`tests/cases/eco/`, each of which must be refused, and last builds and signs
-off the compact derivative (`make signoff-compact`, or any stage with
-`DERIVATIVE=compact`), with its own checks (`make own-checks-compact`), its
-hand-off folder, the run with an out-of-order release planted, which must
-fail on the ring's assertion (`make compact-order-must-fail`), and the
+`make signoff` rebuilds every layout from a clean build to GDS and the views,
+and runs the whole sign-off, the project's own checks, the scan enable report
+and the hand-off folder of each: revision A (`make own-checks`), revision B
+(`make signoff-revb`, or any stage with `REVISION=B`), the 1 GHz grade (`make
+signoff-1ghz`, or any stage with `GRADE=1GHZ`), the width mode 3 change on
+revision B and on the grade (`make signoff-mode3`, with `GRADE=1GHZ` for the
+grade), which also holds the base to its hand-off and to release 1.2's
+checksums, checks the patched cone, proves the changed layout equal to the
+changed RTL and different from the base RTL, compares its GDS with the
+base's layer by layer and runs the own checks, the bad patches of
+`tests/cases/eco/`, each of which must be refused, the compact derivative
+(`make signoff-compact`, or any stage with `DERIVATIVE=compact`), with the run
+with an out-of-order release planted (`make compact-order-must-fail`) and the
 syntheses of revision A and the grade against release 1.3's (`make
-base-synthesis-check`). The function-neutral
-trial on revision B (`make signoff-eco-trial`) is no longer part of `make
-signoff`. `make
+base-synthesis-check`), the square-slot derivative (`make signoff-square`, or
+any stage with `DERIVATIVE=square`) with its floorplan rule's bad layouts
+(`make floorplan-rule-cases`), and revision A's and the compact's final
+layouts against release 1.4's checksums (`make release-1-4-check`). The parts
+run as jobs, `SIGNOFF_JOBS` at a time (3 by default), each after the jobs
+whose files it reads; each job's log is in `build/signoff_jobs/`, whole
+sign-off runs take a lock one at a time, and a job fails when a job that it
+needs has failed. `make signoff MEASURE=1` samples the run from outside and
+writes the wall time and peak memory of every stage and check to
+`build/signoff_resources.txt`. The function-neutral trial on revision B
+(`make signoff-eco-trial`) is no longer part of `make signoff`. `make
 eco-metal ECO_PATCH=eco/NAME.patch` applies a patch to revision B (or, with
 `GRADE=1GHZ`, to the grade) in a folder of its own,
 `build/wdu_revb_eco_NAME` (or `build/wdu_1ghz_eco_NAME`), and `make
 spare-check` measures the spares of a final layout. `make handoff` builds a
-revision's hand-off folder on its own; its contents are listed in the
+layout's hand-off folder on its own; its contents are listed in the
 integration notes. `make bench-slots10` runs the bench at `WAVE_SLOTS` = 10,
 which the bench itself cannot set.
 
@@ -390,9 +477,9 @@ is not part of the repository.
 | `tests/` | scan shift and four-state reset benches, and the project's own check cases |
 | `constraints/` | one SDC per mode |
 | `rtl/compact/` | the compact derivative's ring free list, which its file list names in place of `rtl/wdu_free_list.sv` |
-| `eco/` | metal-only patches, the RTL patch of the width mode 3 change, release 1.2's base checksums, release 1.3's synthesis checksums and the notes on writing a change |
+| `eco/` | metal-only patches, the RTL patch of the width mode 3 change, release 1.2's base checksums, release 1.3's synthesis checksums, release 1.4's layout checksums and the notes on writing a change |
 | `flow/` | one Tcl script per stage, settings, the pin file |
-| `scripts/` | the pin-file generator, the project's own checks and the hand-off scripts |
+| `scripts/` | the pin-file generators, the project's own checks, the hand-off scripts and the run sampler |
 | `tools/` | the tool-specific make include and scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
