@@ -1173,15 +1173,22 @@ signoff:
 	test $$failed -eq 0
 endif
 
-# each job one recipe at a time, its tools at 4 threads
+# Each job runs one recipe at a time, its tools at 4 threads, at which every
+# released checksum was made. In a serial run sampled from outside (record
+# Release 1.5) a flow stage took at most 3.8 GB and a whole sign-off 15.7 GB
+# (summed over its processes) and 21 minutes, with the machine's memory in
+# use at most 16.8 GB. Three jobs with one whole sign-off among them stay
+# under 24 GB on the machine's 47 GB; three whole sign-offs at once would not
+# stay under 40 GB.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_JOB_DIR = build/signoff_jobs
 
 # Whole sign-off runs take the lock SIGNOFF_LOCK one at a time. A recorded run
 # rewrites runs/signoff.csv, so recorded runs never overlap. A whole run also
 # starts its checks side by side (routing, timing, power, coverage, mutants
-# and drc at once) on every core, and a check that runs out of time fails, so
-# unrecorded runs take the lock too unless SIGNOFF_SERIAL is no.
+# and drc at once) on every core and takes up to 15.7 GB, and a check that
+# runs out of time fails, so unrecorded runs take the lock too unless
+# SIGNOFF_SERIAL is no.
 SIGNOFF_LOCK = build/signoff.lock
 SIGNOFF_SERIAL ?= yes
 whole_signoff = { $(if $(filter --record,$(SIGNOFF_FLAGS))$(filter yes,$(SIGNOFF_SERIAL)),flock 9 &&) signoff run $(1) $(SIGNOFF_FLAGS) 9>&-; } 9>> $(SIGNOFF_LOCK)
