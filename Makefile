@@ -1175,11 +1175,11 @@ endif
 
 # Each job runs one recipe at a time, its tools at 4 threads, at which every
 # released checksum was made. In a serial run sampled from outside (record
-# Release 1.5) a flow stage took at most 3.8 GB and a whole sign-off 15.7 GB
-# (summed over its processes) and 21 minutes, with the machine's memory in
-# use at most 16.8 GB. Three jobs with one whole sign-off among them stay
-# under 24 GB on the machine's 47 GB; three whole sign-offs at once would not
-# stay under 40 GB.
+# Release 1.5) a flow stage took at most 3.8 GB, a whole sign-off at most
+# 16.0 GB summed over its processes, and a job at most 15 min 41 s, with the
+# machine's memory in use at most 15.8 GB. Three jobs with one whole sign-off
+# among them stay under 24 GB on the machine's 47 GB; three whole sign-offs
+# at once would not stay under 40 GB.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_JOB_DIR = build/signoff_jobs
 
