@@ -636,6 +636,16 @@ that decided something follow the table.
      - 0
      - 7,158
      - square_derivative
+   * - release 1.5, square-slot derivative
+     - 4f4e017
+     - sign-off
+     - +219.8
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 7,158
+     - release_1_5
 
 .. toctree::
 
@@ -663,3 +673,4 @@ that decided something follow the table.
    compact_derivative
    square_derivative
    release_1_4
+   release_1_5

@@ -61,7 +61,12 @@ spare groups on a 5 by 5 grid. The released layouts keep their own files.
 
 The square's figures are from its recorded sign-off on the tree of 3d55405
 (`runs/square_derivative.rst`, which also compares the macro arrangements
-and gives the closure steps), the compact's from release 1.4's run.
+and gives the closure steps), the compact's from release 1.4's run. The
+release run at 4f4e017 (`runs/release_1_5.rst`) rebuilt every layout from
+an empty build and gave SIGNOFF PASS for all seven with the same recorded
+rows, in 1 h 11 min 41 s as jobs side by side against 1 h 38 min 38 s in a
+serial run, whose 21 final DEF, netlist and parasitics files it equals byte
+for byte. `make ci` took 3 min 48 s in it.
 
 `make signoff` now runs its parts as jobs side by side (`SIGNOFF_JOBS`,
 3 by default), each after the jobs whose files it reads, with whole sign-off
