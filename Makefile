@@ -1195,12 +1195,13 @@ whole_signoff = { $(if $(filter --record,$(SIGNOFF_FLAGS))$(filter yes,$(SIGNOFF
 
 # jobs in the order in which they start
 SIGNOFF_JOB_NAMES = mode3-rtl wdu-stitch wdu-layout 1ghz-layout revb-layout compact-layout square-layout \
-  wdu-checks release-1-4 revb-checks 1ghz-checks eco-cases compact-checks square-checks mode3-revb mode3-1ghz
+  wdu-checks release-1-4 revb-checks 1ghz-checks eco-cases compact-checks square-checks mode3-revb mode3-1ghz release-1-5
 
 # Revision B starts from revision A's stitched netlist, the own checks of
 # revision B, the grade and the compact derivative read revision A's final
 # DEF, and the square's floorplan rule is shown to fail on revision A's final
 # layout. A change of width mode 3 starts from its base's hand-off folder.
+# The release 1.5 gate reads both changes and the square's routed layout.
 job-wdu-layout job-revb-layout: job-wdu-stitch
 job-wdu-checks: job-wdu-layout
 job-revb-checks: job-revb-layout job-wdu-layout
@@ -1209,6 +1210,7 @@ job-compact-layout job-square-layout: job-mode3-rtl
 job-square-checks: job-square-layout job-wdu-layout
 job-compact-checks: job-compact-layout job-wdu-layout
 job-release-1-4: job-wdu-layout job-compact-layout
+job-release-1-5: job-mode3-revb job-mode3-1ghz job-square-layout
 job-eco-cases: job-revb-layout
 job-mode3-revb: job-revb-checks job-mode3-rtl
 job-mode3-1ghz: job-1ghz-checks job-mode3-rtl
@@ -1219,8 +1221,9 @@ job_mode3-revb = signoff-mode3
 job_mode3-1ghz = signoff-mode3 GRADE=1GHZ
 job_eco-cases = eco-patch-cases REVISION=B
 job_release-1-4 = release-1-4-check
+job_release-1-5 = release-1-5-check
 
-.PHONY: signoff-jobs $(addprefix job-,$(SIGNOFF_JOB_NAMES)) release-1-4-check signoff-wdu-stitch signoff-wdu-layout signoff-wdu-checks
+.PHONY: signoff-jobs $(addprefix job-,$(SIGNOFF_JOB_NAMES)) release-1-4-check release-1-5-check signoff-wdu-stitch signoff-wdu-layout signoff-wdu-checks
 .PHONY: signoff-revb-layout signoff-revb-checks signoff-1ghz-layout signoff-1ghz-checks signoff-compact-layout signoff-compact-checks
 signoff-jobs: $(addprefix job-,$(SIGNOFF_JOB_NAMES))
 
@@ -1271,6 +1274,22 @@ release-1-4-check:
 	  echo "release 1.4: PASS, the final DEF, netlist and parasitics of build/wdu and build/wdu_compact are release 1.4's"; \
 	else \
 	  echo "release 1.4: FAIL, a layout differs from release 1.4's"; exit 1; \
+	fi
+
+# Both changes of width mode 3 (final DEF, netlist and parasitics) and the
+# square-slot derivative's routed DEF and parasitics before its ECO against
+# release 1.5's. The square's final files are re-released in 1.6 for its hold
+# margin, so their release 1.5 checksums stand in the file as a record and
+# are not held here.
+RELEASE_1_5_SUMS ?= eco/release_1_5.sha256
+release-1-5-check:
+	@test -s $(RELEASE_1_5_SUMS) || { echo "release 1.5: FAIL, no $(RELEASE_1_5_SUMS)"; exit 1; }
+	@lines=$$(grep -E '^[0-9a-f]{64}  build/((wdu_revb|wdu_1ghz)_eco_mode3/final\.(def|v|spef)|wdu_square/7_route\.(def|spef))$$' $(RELEASE_1_5_SUMS)); \
+	test $$(echo "$$lines" | grep -c .) -eq 8 || { echo "release 1.5: FAIL, $(RELEASE_1_5_SUMS) does not hold the eight checksums"; exit 1; }; \
+	if echo "$$lines" | sha256sum --check --quiet; then \
+	  echo "release 1.5: PASS, both changes of width mode 3 and the square's routed layout before its ECO are release 1.5's"; \
+	else \
+	  echo "release 1.5: FAIL, a layout differs from release 1.5's"; exit 1; \
 	fi
 
 # feed points of the top's grid, generated into the sign-off configuration
