@@ -35,9 +35,29 @@ DESIGN_JSON = design_compact.json
 SYNTH_DIR = build/wdu_square/synth
 EQ_DIR = build/wdu_square/equivalence
 EQ_NETLIST ?= $(lastword $(wildcard build/wdu_square/synth/wdu.v build/wdu_square/wdu_scan.v build/wdu_square/4_place.odb))
-else ifneq ($(DERIVATIVE),)
-$(error DERIVATIVE is compact, square or empty, not $(DERIVATIVE))
+# The 64-word register file derivative (specification, 64-word register file
+# derivative) has the compact derivative's function with each staging slice
+# in two 64 x 64 macros, chosen by its own file list, with constraints that
+# derate that macro, in revision A's width and a taller outline.
+else ifeq ($(DERIVATIVE),rf64)
+ifneq ($(GRADE),850MHZ)
+$(error the 64-word register file derivative runs at 850MHZ only)
 endif
+DESIGN_JSON = design_rf64.json
+SYNTH_DIR = build/wdu_rf64/synth
+EQ_DIR = build/wdu_rf64/equivalence
+EQ_NETLIST ?= $(lastword $(wildcard build/wdu_rf64/synth/wdu.v build/wdu_rf64/wdu_scan.v build/wdu_rf64/4_place.odb))
+MACRO_MASTER = fakeregfile_64x64
+MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(MACRO_MASTER).lib
+MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/$(MACRO_MASTER).lef
+MACRO_MODEL = model/$(MACRO_MASTER).sv
+SYNTH_SDC = constraints/wdu_rf64_func.sdc
+FUNC_SDC = constraints/wdu_rf64_func.sdc
+SHIFT_SDC = constraints/wdu_rf64_shift.sdc
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE is compact, square, rf64 or empty, not $(DERIVATIVE))
+endif
+MACRO_MASTER ?= fakeregfile_128x64
 
 include tools/tools.mk
 include tools/simulation.mk
@@ -144,6 +164,21 @@ FLOORPLAN_SCRIPT = flow/floorplan_square.tcl
 PIN_FILE = flow/wdu_square_pins.tcl
 PIN_SCRIPT = scripts/pins_square.tcl
 PIN_SETTINGS = flow/settings.tcl flow/settings_square.tcl
+else ifeq ($(DERIVATIVE),rf64)
+ifneq ($(REVISION),A)
+$(error the 64-word register file derivative takes its outline by DERIVATIVE=rf64 alone, without REVISION)
+endif
+override LEAKAGE_STAGE := yes
+BUILD ?= build/wdu_rf64
+FLOORPLAN_NETLIST = $(SYNTH_NETLIST)
+SCAN_SWAP = flow/scan_swap.tcl
+SPARE_START = $(BUILD)/3_stitch.odb
+PLACE_START = $(BUILD)/3_spares.odb
+FEEDS_FILE = signoff/wdu_rf64_feeds.toml
+COMMON := flow/common.tcl flow/settings.tcl flow/settings_rf64.tcl
+FLOORPLAN_SCRIPT = flow/floorplan_rf64.tcl
+PIN_FILE = flow/wdu_rf64_pins.tcl
+PIN_SETTINGS = flow/settings.tcl flow/settings_rf64.tcl
 else ifeq ($(REVISION),B)
 BUILD ?= build/wdu_revb
 FLOORPLAN_NETLIST = $(REVISION_A_BUILD)/wdu_scan.v
@@ -168,12 +203,17 @@ FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PIN_FILE ?= flow/wdu_pins.tcl
 PIN_SCRIPT ?= scripts/pins.tcl
 PIN_SETTINGS ?= flow/settings.tcl
-FUNC_SDC ?= constraints/wdu_func.sdc
-SHIFT_SDC ?= constraints/wdu_shift.sdc
+# Only the 64-word register file derivative has constraints of its own. The
+# files are exported to the tools, so a nested make sets them again here and
+# takes none from its parent.
+ifneq ($(DERIVATIVE),rf64)
+FUNC_SDC = constraints/wdu_func.sdc
+SHIFT_SDC = constraints/wdu_shift.sdc
+endif
 SCAN_STITCH ?= flow/scan_stitch.tcl
 SIGNOFF_CONFIG ?= $(if $(DERIVATIVE),signoff/wdu_$(DERIVATIVE).toml,signoff/wdu.toml)
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
-MACRO_VIEW := $(BUILD)/views/fakeregfile_128x64.lib
+MACRO_VIEW := $(BUILD)/views/$(MACRO_MASTER).lib
 export GRADE REVISION DERIVATIVE BUILD CTS_START PIN_FILE FUNC_SDC SHIFT_SDC SCAN_SWAP SCAN_STITCH SYNTH_NETLIST FLOORPLAN_NETLIST SPARE_START PLACE_START MACRO_VIEW
 export ECO_BASE ECO_PATCH
 
@@ -283,7 +323,7 @@ endef
 
 # macro view without internal power, so that each macro counts at the
 # specification's 1.5 mW and not at the view's energy per clock edge
-$(MACRO_VIEW): $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+$(MACRO_VIEW): $(KIT_DIR)/lib/NLDM/$(MACRO_MASTER).lib
 	@mkdir -p $(@D)
 	awk '/internal_power *\(/ { skip = 1; depth = 0 } \
 	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } \
@@ -293,7 +333,7 @@ $(MACRO_VIEW): $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # adds to the 1.5 mW. The derivative's view drops it too, so that each macro
 # counts at exactly 1.5 mW; the released layouts keep the view that they were
 # signed off with.
-ifneq ($(filter compact square,$(DERIVATIVE)),)
+ifneq ($(filter compact square rf64,$(DERIVATIVE)),)
 	sed -i 's/^\( *cell_leakage_power *:\).*/\1 0;/' $@
 	@if grep -Eq '^ *cell_leakage_power *: *[1-9]|leakage_power *\(' $@; then echo "leakage left in $@"; exit 1; fi
 endif
@@ -400,7 +440,7 @@ endif
 # GDS from the final DEF and the cells' layouts, in the kit's layer map
 GDS_FILES = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEF_FILES = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(KIT_DIR)/lef/fakeregfile_128x64.lef
+  $(KIT_DIR)/lef/$(MACRO_MASTER).lef
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd design=$(BUILD)/final.def -rd out=$@ \
 	  -rd technology=$(KIT_DIR)/KLayout/asap7.lyt -rd top=wdu -rd gds="$(GDS_FILES)" \
@@ -426,11 +466,17 @@ $(VIEWS)/wdu_%.lib: $(BUILD)/final.odb $(MODEL_SDC) $(MACRO_VIEW) $(COMMON) flow
 	  || (tail -n 20 $(BUILD)/logs/views_$*.log; exit 1)
 	@test -s $@ && test -s $(VIEWS)/wdu_$*.spef
 
-$(VIEWS)/wdu_%.sdc: $(BUILD)/final.odb constraints/wdu_%.sdc $(MACRO_VIEW) $(COMMON) flow/handoff_sdc.tcl
-	@mkdir -p $(BUILD)/logs $(@D)
-	MODE_SDC=constraints/wdu_$*.sdc MODE_SDC_OUT=$@ $(PNR) flow/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc_$*.log 2>&1 \
-	  || (tail -n 20 $(BUILD)/logs/handoff_sdc_$*.log; exit 1)
-	@test -s $@
+# each mode's file as the flow reads it
+HANDOFF_SDC_func = $(FUNC_SDC)
+HANDOFF_SDC_shift = $(SHIFT_SDC)
+define handoff_sdc_rule
+$(VIEWS)/wdu_$(1).sdc: $(BUILD)/final.odb $(HANDOFF_SDC_$(1)) $(MACRO_VIEW) $(COMMON) flow/handoff_sdc.tcl
+	@mkdir -p $(BUILD)/logs $$(@D)
+	MODE_SDC=$(HANDOFF_SDC_$(1)) MODE_SDC_OUT=$$@ $(PNR) flow/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc_$(1).log 2>&1 \
+	  || (tail -n 20 $(BUILD)/logs/handoff_sdc_$(1).log; exit 1)
+	@test -s $$@
+endef
+$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(mode))))
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wdu_$(corner).lib) $(VIEWS)/wdu_func.sdc $(VIEWS)/wdu_shift.sdc $(BUILD)/final.gds
 	@test -s $(ABSTRACT_LEF)

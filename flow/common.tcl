@@ -12,6 +12,9 @@ if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "compact"} {
 if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "square"} {
   source flow/settings_square.tcl
 }
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) eq "rf64"} {
+  source flow/settings_rf64.tcl
+}
 
 proc read_libraries {{corners {ss ff}}} {
   global kit_dir vt_flavors
@@ -108,10 +111,22 @@ proc macros {} {
       lappend found $inst
     }
   }
-  if {[llength $found] != 10} {
-    error "expected 10 macros of $::macro_master, found [llength $found]"
+  if {[llength $found] != $::macro_count} {
+    error "expected $::macro_count macros of $::macro_master, found [llength $found]"
   }
   return $found
+}
+
+# bank and slice of a macro, and its half where a slice holds two macros
+proc macro_place_key {inst} {
+  set name [$inst getName]
+  if {![regexp {g_bank\\?\[(\d+)\\?\].*g_slice\\?\[(\d+)\\?\]} $name match bank slice]} {
+    error "cannot tell bank and slice of $name"
+  }
+  if {[regexp {g_half\\?\[(\d+)\\?\]} $name match half]} {
+    return [list $bank $slice $half]
+  }
+  list $bank $slice
 }
 
 proc check_macros {} {

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/common.tcl
 
 read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 foreach flavor $vt_flavors {

@@ -5,6 +5,7 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set macro_master fakeregfile_128x64
+set macro_count 10
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # delay cells for register and macro inputs that miss hold after the tree,
 # each with its delay in ps at FF, smallest first, none by default; at most

@@ -326,7 +326,8 @@ check pins {
 # macro orientation and places
 # Each row holds its places in order along its core edge, and stands on that
 # edge, or less than an M4 pitch from it where the edge lies between tracks,
-# with every macro pin on a track.
+# with every macro pin on a track. A stacked row stands instead at a fixed
+# pitch above an earlier row, each macro over the one at its place.
 array set facing {
   south {above yMin 1}
   north {below yMax -1}
@@ -342,13 +343,10 @@ check macros {
   set track_pitch [ord::microns_to_dbu $y_pitch]
   set found {}
   foreach macro [macros] {
-    if {![regexp {g_bank\\?\[(\d)\\?\].*g_slice\\?\[(\d)\\?\]} [$macro getName] match bank slice]} {
-      error "cannot tell bank and slice of [$macro getName]"
-    }
-    dict set found "$bank $slice" $macro
+    dict set found [macro_place_key $macro] $macro
   }
   set rows [dict get $rule macros rows]
-  set listed [concat {*}[lmap row $rows { lmap place [dict get $row places] { lrange $place 0 1 } }]]
+  set listed [concat {*}[lmap row $rows { lmap place [dict get $row places] { lrange $place 0 end-1 } }]]
   if {[llength [lsort -unique $listed]] != [llength $listed] || [lsort $listed] ne [lsort [dict keys $found]]} {
     error "the rule $rule_name places [llength $listed] macros, the layout holds [dict size $found]"
   }
@@ -356,6 +354,7 @@ check macros {
   set texts {}
   set columns {}
   set widths {}
+  set stacks {}
   foreach row $rows {
     set edge [dict get $row edge]
     lassign $facing($edge) relation bound sign
@@ -363,7 +362,7 @@ check macros {
     set places [dict get $row places]
     set placed {}
     foreach place $places {
-      set macro [dict get $found [lrange $place 0 1]]
+      set macro [dict get $found [lrange $place 0 end-1]]
       set box [$macro getBBox]
       set centre [expr {$axis == 1 ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
       lappend placed [list [expr {$sense * $centre}] $macro]
@@ -374,22 +373,35 @@ check macros {
     foreach entry [lsort -integer -index 0 $placed] {
       set macro [lindex $entry 1]
       set orientation [$macro getOrient]
-      regexp {g_bank\\?\[(\d)\\?\].*g_slice\\?\[(\d)\\?\]} [$macro getName] match bank slice
-      if {[list $bank $slice $orientation] ne [lindex $places $index]} {
+      if {[list {*}[macro_place_key $macro] $orientation] ne [lindex $places $index]} {
         error "[$macro getName] ($orientation) stands at place $index of the $edge row"
       }
-      set lift [expr {$sign * ([[$macro getBBox] $bound] - [$core $bound])}]
-      if {$lift < 0 || $lift >= $track_pitch} {
-        error "[$macro getName] stands [microns $lift] um $relation the $edge core edge, not on its first M4 track"
+      if {[dict exists $row stack]} {
+        lassign [dict get $row stack] below pitch
+        set under [lindex $stacks $below $index]
+        set rise [expr {[[$macro getBBox] yMin] - [[$under getBBox] yMin]}]
+        if {[[$macro getBBox] xMin] != [[$under getBBox] xMin] || $rise != [ord::microns_to_dbu $pitch]} {
+          error "[$macro getName] stands [microns $rise] um above [$under getName] and [microns [expr {[[$macro getBBox] xMin] - [[$under getBBox] xMin]}]] um east of it, not $pitch um above it"
+        }
+      } else {
+        set lift [expr {$sign * ([[$macro getBBox] $bound] - [$core $bound])}]
+        if {$lift < 0 || $lift >= $track_pitch} {
+          error "[$macro getName] stands [microns $lift] um $relation the $edge core edge, not on its first M4 track"
+        }
+        lappend lifts $lift
       }
-      lappend lifts $lift
       lappend ordered $macro
       incr index
     }
-    if {[llength [lsort -unique $lifts]] != 1} {
-      error "the macros of the $edge row stand at [llength [lsort -unique $lifts]] distances from its edge"
+    lappend stacks $ordered
+    if {[dict exists $row stack]} {
+      lappend texts "[llength $places] macros stacked [lindex [dict get $row stack] 1] um above row [lindex [dict get $row stack] 0]"
+    } else {
+      if {[llength [lsort -unique $lifts]] != 1} {
+        error "the macros of the $edge row stand at [llength [lsort -unique $lifts]] distances from its edge"
+      }
+      lappend texts "[llength $places] macros [microns [lindex $lifts 0]] um $relation the $edge core edge"
     }
-    lappend texts "[llength $places] macros [microns [lindex $lifts 0]] um $relation the $edge core edge"
 
     # gaps along the row, from the end of one place to the start of the next
     set start [lindex {{} xMin yMin} $axis]

@@ -93,16 +93,40 @@ def describe(ports, units):
                      for layer, status, orientation, place, rectangle, box in ports)
 
 
+# Revision A's north pins raised by the rise of the north die edge, for a
+# taller layout that keeps them at revision A's x coordinates and layers.
+def raised(pins, rise):
+    return {name: sorted((layer, status, orientation, (place[0], place[1] + rise), rectangle,
+                          (box[0], box[1] + rise, box[2], box[3] + rise))
+                         for layer, status, orientation, place, rectangle, box in ports)
+            for name, ports in pins.items()}
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: python3 scripts/compare_pins.py REVISION_A.def REVISION_B.def")
-    units_a, die_a, pins_a = read_def(sys.argv[1])
-    units_b, die_b, pins_b = read_def(sys.argv[2])
+    arguments = sys.argv[1:]
+    follow_north = "--follow-north-edge" in arguments
+    arguments = [argument for argument in arguments if argument != "--follow-north-edge"]
+    if len(arguments) != 2:
+        fail("usage: python3 scripts/compare_pins.py [--follow-north-edge] REVISION_A.def OTHER.def")
+    units_a, die_a, pins_a = read_def(arguments[0])
+    units_b, die_b, pins_b = read_def(arguments[1])
     if units_a != units_b:
         fail(f"the layouts have {units_a} and {units_b} units a micron")
+    edges = EDGES
+    if follow_north:
+        if (die_a[0], die_a[2]) != (die_b[0], die_b[2]):
+            fail("the layouts differ in width")
+        rise = die_b[3] - die_a[3]
+        names_a = {name for name, ports in pins_a.items() if edge(ports, die_a) == "north"}
+        pins_a = raised(pins_a, rise)
+        die_a = die_a[:3] + (die_b[3],)
+        if {name for name, ports in pins_a.items() if edge(ports, die_a) == "north"} != names_a:
+            fail("the raised north pins of revision A do not meet the north edge")
+        edges = ("north",)
+        print(f"north pins of revision A raised by {rise / units_a} um with the north die edge")
 
     differences = 0
-    for side in EDGES:
+    for side in edges:
         names_a = {name for name, ports in pins_a.items() if edge(ports, die_a) == side}
         names_b = {name for name, ports in pins_b.items() if edge(ports, die_b) == side}
         if not names_a:
@@ -123,8 +147,11 @@ def main():
               f"{len(names_a & names_b) - len(moved)} equal in layer, shape and place, {count} differ")
 
     if differences > 0:
-        fail(f"{differences} north or west pins differ")
-    print("pin comparison: PASS, every north and west pin has revision A's layer, shape and place")
+        fail(f"{differences} {' or '.join(edges)} pins differ")
+    if follow_north:
+        print("pin comparison: PASS, every north pin has revision A's layer, shape and x coordinate, on the raised north edge")
+    else:
+        print("pin comparison: PASS, every north and west pin has revision A's layer, shape and place")
 
 
 if __name__ == "__main__":

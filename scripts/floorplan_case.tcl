@@ -72,20 +72,19 @@ switch $kind {
   }
 
   move {
-    if {![regexp {^(\d+) (\d+)$} [setting FLOORPLAN_CASE_MACRO] match bank slice]
-        || ![string is double -strict [setting FLOORPLAN_CASE_SHIFT]]} {
-      error "set FLOORPLAN_CASE_MACRO to a bank and a slice and FLOORPLAN_CASE_SHIFT to a distance east in um"
+    set key [setting FLOORPLAN_CASE_MACRO]
+    if {![regexp {^\d+ \d+( \d+)?$} $key] || ![string is double -strict [setting FLOORPLAN_CASE_SHIFT]]} {
+      error "set FLOORPLAN_CASE_MACRO to a bank, a slice and a half where there are halves, and FLOORPLAN_CASE_SHIFT to a distance east in um"
     }
     set shift [setting FLOORPLAN_CASE_SHIFT]
     set macro ""
     foreach inst [macros] {
-      regexp {g_bank\\?\[(\d)\\?\].*g_slice\\?\[(\d)\\?\]} [$inst getName] match inst_bank inst_slice
-      if {$inst_bank == $bank && $inst_slice == $slice} {
+      if {[macro_place_key $inst] eq $key} {
         set macro $inst
       }
     }
     if {$macro eq ""} {
-      error "no macro of bank $bank and slice $slice"
+      error "no macro of bank, slice and half $key"
     }
     set status [$macro getPlacementStatus]
     set was [ord::dbu_to_microns [[$macro getBBox] xMin]]

@@ -1,6 +1,8 @@
-# usage: tclsh scripts/pins.tcl flow/settings.tcl > flow/wdu_pins.tcl
+# usage: tclsh scripts/pins.tcl flow/settings.tcl [more settings] > flow/wdu_pins.tcl
 
-source [lindex $argv 0]
+foreach settings $argv {
+  source $settings
+}
 
 proc bus {name width} {
   set bits {}
