@@ -219,7 +219,7 @@ export ECO_BASE ECO_PATCH
 
 .PHONY: floorplan gpl stitch spares place cts grt route eco final gds views handoff handoff-pin-cases enable-report skew signoff ci ci-flow own-checks early picture doc-picture pins feeds clean FORCE
 .PHONY: signoff-revb own-checks-revb compare-pins signoff-1ghz own-checks-1ghz path-classes eco-metal signoff-eco-trial eco-base-check spare-check spare-check-case eco-patch-cases
-.PHONY: floorplan-rule-cases own-checks-square signoff-square signoff-square-layout signoff-square-checks placement-figures cells-by-unit compact-order-must-fail own-checks-compact base-synthesis-check signoff-compact mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
+.PHONY: own-checks-rf64 rf64-floorplan-rule-cases signoff-rf64 signoff-rf64-layout signoff-rf64-checks rf64-half-counts floorplan-rule-cases own-checks-square signoff-square signoff-square-layout signoff-square-checks placement-figures cells-by-unit compact-order-must-fail own-checks-compact base-synthesis-check signoff-compact mode3-rtl mode3-synth eco-equivalence own-checks-eco signoff-mode3 mode3-bench-must-fail eco-base-release-check mode3-cone eco-gds-layers
 
 floorplan: $(BUILD)/1_floorplan.odb
 gpl: $(BUILD)/2_gpl.odb
@@ -262,7 +262,7 @@ ci-flow: stitch
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
 CI_PARTS = ci-bench-wdu ci-bench-1ghz ci-flow ci-early ci-floorplan ci-vt ci-scan-sim ci-reset-sim \
-  ci-bench-compact ci-bench-1ghz-mode3 ci-design-square handoff-pin-cases
+  ci-bench-compact ci-bench-1ghz-mode3 ci-design-square ci-bench-rf64 handoff-pin-cases
 .PHONY: $(CI_PARTS)
 ci:
 	$(MAKE) mode3-rtl
@@ -280,6 +280,9 @@ ci-bench-compact:
 
 ci-bench-1ghz-mode3:
 	signoff run signoff/wdu_1ghz_eco_mode3.toml --only lock,design,bench
+
+ci-bench-rf64:
+	signoff run signoff/wdu_rf64.toml --only lock,design,bench
 
 ci-design-square:
 	signoff run signoff/wdu_square.toml --only lock,design
@@ -747,6 +750,83 @@ signoff-compact-checks:
 	$(COMPACT_MAKE) enable-report handoff || status=1; \
 	$(MAKE) compact-order-must-fail || status=1; \
 	$(MAKE) base-synthesis-check || status=1; \
+	exit $$status
+
+# The project's own checks of the 64-word register file derivative's final
+# layout: its floorplan rule with its own utilization and chains, its north
+# pins against revision A's raised with the north edge, Vt, clock skew, scan
+# shift, reset, the spare check with its two bad layouts, and the floorplan
+# rule's own bad layouts.
+ifeq ($(DERIVATIVE),rf64)
+$(REVISION_A_BUILD)/final.def:
+	$(MAKE) final DERIVATIVE= GRADE=850MHZ REVISION=A BUILD=$(REVISION_A_BUILD) PIN_FILE=flow/wdu_pins.tcl
+
+own-checks-rf64: $(REVISION_A_BUILD)/final.def
+	failed=0; \
+	LAYOUT=$(BUILD)/final.odb FLOORPLAN_RULE=rf64 CHAIN_TABLE=$(BUILD)/scan_chains.tsv \
+	  $(PNR) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_vt.tcl || failed=$$((failed + 1)); \
+	python3 scripts/compare_pins.py --follow-north-edge $(REVISION_A_BUILD)/final.def $(BUILD)/final.def || failed=$$((failed + 1)); \
+	$(MAKE) skew || failed=$$((failed + 1)); \
+	$(MAKE) scan-sim SIM_DIR=$(BUILD)/sim SCAN_NETLIST=$(BUILD)/final.v \
+	  SCAN_TABLE=$(BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
+	$(MAKE) reset-sim-netlist SIM_DIR=$(BUILD)/sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	$(MAKE) spare-check || failed=$$((failed + 1)); \
+	$(MAKE) spare-check-case || failed=$$((failed + 1)); \
+	$(MAKE) rf64-floorplan-rule-cases || failed=$$((failed + 1)); \
+	echo "own checks of the 64-word register file derivative: $$failed failed"; \
+	test $$failed -eq 0
+
+# The derivative's floorplan rule on bad layouts, which must fail: revision
+# A's final layout, whose ten 128-word macros are not the rule's, and a copy
+# of the derivative's layout in which the upper half of bank 1 of slice 3
+# stands one site east of its column.
+rf64-floorplan-rule-cases:
+	@mkdir -p $(dir $(FLOORPLAN_CASE))
+	@if output=$$(LAYOUT=$(REVISION_A_BUILD)/final.odb FLOORPLAN_RULE=rf64 \
+	  $(PNR) scripts/check_floorplan.tcl 2>&1); then \
+	  echo "$$output"; echo "$@: revision A passed the derivative's rule, and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(FAIL|floorplan check|\[ERROR)' | cut -c1-200; \
+	if ! echo "$$output" | grep -Eq 'expected 20 macros of fakeregfile_64x64, found 0'; then \
+	  echo "$@: revision A failed the derivative's rule without the macro fault"; exit 1; \
+	fi; \
+	echo "$@: revision A fails the derivative's macro rule, as it must"
+	LAYOUT=$(BUILD)/final.odb FLOORPLAN_CASE=$(FLOORPLAN_CASE) FLOORPLAN_CASE_KIND=move \
+	  FLOORPLAN_CASE_MACRO="1 3 1" FLOORPLAN_CASE_SHIFT=0.054 $(PNR) scripts/floorplan_case.tcl
+	@if output=$$(LAYOUT=$(FLOORPLAN_CASE) FLOORPLAN_RULE=rf64 $(PNR) scripts/check_floorplan.tcl 2>&1); then \
+	  echo "$$output"; echo "$@: passed with a macro out of its column, and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(FAIL|floorplan check)'; \
+	if ! echo "$$output" | grep -Eq '^floorplan check: 1 failed$$' \
+	  || ! echo "$$output" | grep -Eq '^FAIL macros: .*g_slice\\?\[3\\?\]\.u_sram\.g_half\\?\[1\\?\]\.u_macro stands 28\.080 um above .* and 0\.054 um east of it'; then \
+	  echo "$@: failed without naming the macro out of its column alone"; exit 1; \
+	fi; \
+	echo "$@: fails with a macro out of its column and names it, as it must"
+else
+own-checks-rf64 rf64-floorplan-rule-cases:
+	@echo "$@: FAIL, run with DERIVATIVE=rf64"; exit 1
+endif
+
+# The 64-word register file derivative from its own synthesis to its GDS and
+# views, then its sign-off, the project's own checks, its hand-off folder and
+# the count of reads and writes of each macro half in the workload.
+RF64_MAKE = $(MAKE) DERIVATIVE=rf64 BUILD=build/wdu_rf64
+signoff-rf64:
+	$(MAKE) signoff-rf64-layout
+	$(MAKE) signoff-rf64-checks
+
+signoff-rf64-layout:
+	$(RF64_MAKE) clean
+	rm -rf build/wdu_rf64/synth
+	$(RF64_MAKE) views picture
+
+signoff-rf64-checks:
+	status=0; \
+	$(call whole_signoff,signoff/wdu_rf64.toml) || status=1; \
+	$(RF64_MAKE) own-checks-rf64 || status=1; \
+	$(RF64_MAKE) enable-report handoff || status=1; \
+	$(MAKE) rf64-half-counts || status=1; \
 	exit $$status
 
 # The 1 GHz grade from its own synthesis to its GDS and views, then its
@@ -1240,19 +1320,22 @@ SIGNOFF_SERIAL ?= yes
 whole_signoff = { $(if $(filter --record,$(SIGNOFF_FLAGS))$(filter yes,$(SIGNOFF_SERIAL)),flock 9 &&) signoff run $(1) $(SIGNOFF_FLAGS) 9>&-; } 9>> $(SIGNOFF_LOCK)
 
 # jobs in the order in which they start
-SIGNOFF_JOB_NAMES = mode3-rtl wdu-stitch wdu-layout 1ghz-layout revb-layout compact-layout square-layout \
-  wdu-checks release-1-4 revb-checks 1ghz-checks eco-cases compact-checks square-checks mode3-revb mode3-1ghz release-1-5
+SIGNOFF_JOB_NAMES = mode3-rtl wdu-stitch wdu-layout 1ghz-layout revb-layout compact-layout square-layout rf64-layout \
+  wdu-checks release-1-4 revb-checks 1ghz-checks eco-cases compact-checks square-checks rf64-checks mode3-revb mode3-1ghz release-1-5
 
 # Revision B starts from revision A's stitched netlist, the own checks of
-# revision B, the grade and the compact derivative read revision A's final
-# DEF, and the square's floorplan rule is shown to fail on revision A's final
-# layout. A change of width mode 3 starts from its base's hand-off folder.
-# The release 1.5 gate reads both changes and the square's routed layout.
+# revision B, the grade and the three derivatives read revision A's final
+# DEF, and the floorplan rules of the square and the 64-word derivative are
+# shown to fail on revision A's final layout. The derivatives' file lists
+# read the changed RTL of width mode 3. A change of width mode 3 starts from
+# its base's hand-off folder. The release 1.5 gate reads both changes and the
+# square's routed layout.
 job-wdu-layout job-revb-layout: job-wdu-stitch
 job-wdu-checks: job-wdu-layout
 job-revb-checks: job-revb-layout job-wdu-layout
 job-1ghz-checks: job-1ghz-layout job-wdu-layout
-job-compact-layout job-square-layout: job-mode3-rtl
+job-compact-layout job-square-layout job-rf64-layout: job-mode3-rtl
+job-rf64-checks: job-rf64-layout job-wdu-layout
 job-square-checks: job-square-layout job-wdu-layout
 job-compact-checks: job-compact-layout job-wdu-layout
 job-release-1-4: job-wdu-layout job-compact-layout

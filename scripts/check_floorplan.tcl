@@ -39,6 +39,50 @@ set rules {
       }
     }
   }
+  rf64 {
+    empty {south east}
+    edges {
+      north {
+        direction west_to_east
+        order spine
+        layers {M5 M7}
+        ports {
+          quad_valid quad_ready quad_header quad_bary
+          fb_valid fb_occupancy fb_divergence
+          desc_valid desc_ready desc_data
+          lane_valid lane_ready lane_header lane_data lane_last lane_half
+        }
+      }
+      west {
+        ports rest
+        north_share 0.4
+      }
+    }
+    macros {
+      summary "in 5 facing pairs of columns, MY west and R0 east, lower halves on the south edge"
+      aligned 1
+      gaps {{0 1} {2 3} {4 5} {6 7} {8 9}}
+      rows {
+        {
+          edge south
+          direction west_to_east
+          places {
+            {0 0 0 MY} {1 0 0 R0} {0 1 0 MY} {1 1 0 R0} {0 2 0 MY}
+            {1 2 0 R0} {0 3 0 MY} {1 3 0 R0} {0 4 0 MY} {1 4 0 R0}
+          }
+        }
+        {
+          edge south
+          direction west_to_east
+          stack {0 28.08}
+          places {
+            {0 0 1 MY} {1 0 1 R0} {0 1 1 MY} {1 1 1 R0} {0 2 1 MY}
+            {1 2 1 R0} {0 3 1 MY} {1 3 1 R0} {0 4 1 MY} {1 4 1 R0}
+          }
+        }
+      }
+    }
+  }
   square {
     die_side 128
     empty south
