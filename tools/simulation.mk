@@ -7,7 +7,7 @@ CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v))
 MODELS_FOUND = $(if $(CELL_MODELS),,$(error no cell models in $(CELL_MODEL_DIR)))
 CELL_VARIANTS = $(SIM_DIR)/cell_variants.v
-MACRO_MODEL = model/fakeregfile_128x64.sv
+MACRO_MODEL ?= model/fakeregfile_128x64.sv
 GATE_MODELS = $(MACRO_MODEL) $(CELL_VARIANTS) $(CELL_MODELS)
 
 SCAN_NETLIST ?= build/wdu/wdu_scan.v
@@ -75,3 +75,27 @@ bench-slots10:
 	done < $(SLOTS10_DIR)/runs.txt; \
 	echo "bench at WAVE_SLOTS = 10: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
+
+# The reads and writes of each macro half of the 64-word register file
+# derivative in the workload run, counted at the macro pins by a module bound
+# into the staging wrapper, since coverage counts a module once. The count
+# script is shown to fail on two bad logs first.
+RF64_HALF_DIR = build/wdu_rf64/half_counts
+RF64_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_rf64.json"))["files"]))')
+RF64_HALF_CASES = tests/cases/rf64/half_counts_one_unread.log tests/cases/rf64/half_counts_both_read.log
+.PHONY: rf64-half-counts
+rf64-half-counts:
+	@for case in $(RF64_HALF_CASES); do \
+	  if python3 scripts/half_counts.py $$case > /dev/null 2>&1; then \
+	    echo "half counts: $$case passed, and must fail"; exit 1; \
+	  fi; \
+	  echo "half counts: $$case fails, as it must"; \
+	done
+	rm -rf $(RF64_HALF_DIR)
+	mkdir -p $(RF64_HALF_DIR)
+	$(VERILATOR) --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -DWDU_MODE3_DIVERGENCE --x-initial unique --x-assign unique \
+	  --Mdir $(RF64_HALF_DIR)/obj --top-module wdu_tb $(RF64_RTL_FILES) model/fakeregfile_64x64.sv \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/wdu_model.sv tb/wdu_tb.sv tests/rf64/half_counts.sv \
+	  > $(RF64_HALF_DIR)/build.log 2>&1 || { tail -n 20 $(RF64_HALF_DIR)/build.log; exit 1; }
+	timeout 300 $(RF64_HALF_DIR)/obj/Vwdu_tb +verilator+seed+1 +test=workload +period_ns=1.176 > $(RF64_HALF_DIR)/workload.log 2>&1 || true
+	python3 scripts/half_counts.py $(RF64_HALF_DIR)/workload.log
