@@ -89,6 +89,18 @@ set spare_distance_bound 30
 # derivative), so the stage stops on more than that.
 set route_overflow_limit 1
 
+# routed ECO, times in ps
+# Sign-off extracts the layout again with its own extractor and times it in
+# its own timer. On the square's release 1.5 layout, at the ten endpoints
+# with the least hold slack at FF in sign-off, the flow's timer read 0.1 to
+# 3.1 ps more slack: up to 1.9 ps from the parasitics (the same timer with
+# sign-off's parasitics read within 1.0 ps of sign-off) and about 1.0 ps
+# from the delay of the buffer that drives a macro's clock pins. Macro write
+# inputs carry the largest offsets (run record Release 1.6, hold
+# correlation). The ECO therefore holds the sign-off margin of 5 ps plus the
+# largest measured offset, rounded up to the half ps.
+set eco_hold_margin 8.5
+
 # leakage recovery on the placed layout, times in ps
 # Logic cells and flip-flops in the low-Vt flavor move to the regular flavor
 # of the same size, in rounds of falling slack, before the tree is built. A
