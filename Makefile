@@ -780,7 +780,8 @@ own-checks-rf64: $(REVISION_A_BUILD)/final.def
 # The derivative's floorplan rule on bad layouts, which must fail: revision
 # A's final layout, whose ten 128-word macros are not the rule's, and a copy
 # of the derivative's layout in which the upper half of bank 1 of slice 3
-# stands one site east of its column.
+# stands one site west of its column, in its channel, since east of it
+# stands the next slice's macro.
 rf64-floorplan-rule-cases:
 	@mkdir -p $(dir $(FLOORPLAN_CASE))
 	@if output=$$(LAYOUT=$(REVISION_A_BUILD)/final.odb FLOORPLAN_RULE=rf64 \
@@ -793,13 +794,13 @@ rf64-floorplan-rule-cases:
 	fi; \
 	echo "$@: revision A fails the derivative's macro rule, as it must"
 	LAYOUT=$(BUILD)/final.odb FLOORPLAN_CASE=$(FLOORPLAN_CASE) FLOORPLAN_CASE_KIND=move \
-	  FLOORPLAN_CASE_MACRO="1 3 1" FLOORPLAN_CASE_SHIFT=0.054 $(PNR) scripts/floorplan_case.tcl
+	  FLOORPLAN_CASE_MACRO="1 3 1" FLOORPLAN_CASE_SHIFT=-0.054 $(PNR) scripts/floorplan_case.tcl
 	@if output=$$(LAYOUT=$(FLOORPLAN_CASE) FLOORPLAN_RULE=rf64 $(PNR) scripts/check_floorplan.tcl 2>&1); then \
 	  echo "$$output"; echo "$@: passed with a macro out of its column, and must fail"; exit 1; \
 	fi; \
 	echo "$$output" | grep -E '^(FAIL|floorplan check)'; \
 	if ! echo "$$output" | grep -Eq '^floorplan check: 1 failed$$' \
-	  || ! echo "$$output" | grep -Eq '^FAIL macros: .*g_slice\\?\[3\\?\]\.u_sram\.g_half\\?\[1\\?\]\.u_macro stands 28\.080 um above .* and 0\.054 um east of it'; then \
+	  || ! echo "$$output" | grep -Eq '^FAIL macros: .*g_slice\\?\[3\\?\]\.u_sram\.g_half\\?\[1\\?\]\.u_macro stands 28\.080 um above .* and -0\.054 um east of it'; then \
 	  echo "$@: failed without naming the macro out of its column alone"; exit 1; \
 	fi; \
 	echo "$@: fails with a macro out of its column and names it, as it must"

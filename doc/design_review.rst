@@ -912,3 +912,101 @@ the compact derivative and light queries on them; nothing was built.
      - Committed together; the hand-off was built and its pin check passed
        (1,408 pins, 0 mismatches).
      - ``make handoff DERIVATIVE=square``
+
+Review of the 64-word register file derivative plan
+---------------------------------------------------
+
+The plan for the 64-word register file derivative, with the square's hold
+margin and a release 1.5 checksum gate in the same release, was read by one
+reviewer who had the requirements, the plan, the released project and the
+kit's macro views, and who ran nothing. The two-macro wrapper, the area
+estimate, the read path, the static drop and both macro arrangements were
+worked through and found to fit. The plan was then fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF-1
+     - Both released SDC files derate the macro by name. With only the
+       64-word view loaded the derate lines match nothing and the
+       constraint reader stops the floorplan; widening the pattern would
+       edit constraints frozen for revision B. The hand-off SDC rule read
+       the mode files by literal name.
+     - serious
+     - The derivative has its own func and shift pair, the same but for the
+       derate on ``fakeregfile_64x64``, chosen by variables and named in its
+       sign-off configuration; the hand-off SDC takes the mode files from
+       the variables. The released files are unchanged.
+     - the derivative's sign-off (timing, sdc, exceptions); release 1.2 and
+       1.4 gates
+   * - RF-2
+     - The Makefile, the settings selector, the macro procedure (exactly 10
+       macros) and the floorplan check (keyed by bank and slice) could not
+       take 20 macros, and they are hashed by every released stage.
+     - serious
+     - The macro master and count come from the settings (default 10), the
+       selector's default is unchanged, macros are keyed by bank, slice and
+       half. The shared edits landed on their own (99df1a8).
+     - release 1.2, 1.3, 1.4 and 1.5 gates in ``make signoff`` (record
+       *Release 1.6*)
+   * - RF-3
+     - The release 1.5 record held no checksums for the two changes of width
+       mode 3 and only a prefix of the square's, so a gate made in 1.6 would
+       certify whatever 1.6 built.
+     - serious
+     - ``eco/release_1_5.sha256`` from a fresh rebuild of 4f4e017, landed
+       before any shared edit (ca20788), equal to a clean-clone build of
+       the same flow.
+     - ``make release-1-5-check``; record *Release 1.6*
+   * - RF-m1
+     - The die goal's stated reason gives 22,800 um2, not 21,000.
+     - minor
+     - 21,000 um2 is about 3% over the estimate of 20,360 um2, at most 193
+       row pairs.
+     - goal ``die_area_um2`` (20,356.6 um2)
+   * - RF-m2
+     - Revision A's pin file fixes the north edge, so the taller die's south
+       edge would drop below the origin and clamped offsets would take the
+       macro pins off the M4 tracks; an upper macro 28.0 um above the lower
+       is off the M4 grid.
+     - minor
+     - The die keeps the origin and the pins move with the north edge at
+       revision A's x coordinates. The upper macro stands on the M4 grid,
+       at 28.08 um and not at the plan's 28.032 um, which left 10 M4 spacing
+       faults between the halves (RR-1).
+     - floorplan check; pin comparison; sign-off routing and DRC
+   * - RF-m3
+     - The derivative's file list reads the mode 3 RTL folder, its checks
+       read revision A's DEF, and the 1.5 gate reads both changes.
+     - minor
+     - Job prerequisites in ``make signoff``: its layout after the mode 3
+       RTL job, its checks after revision A's layout, the 1.5 gate after both
+       changes and the square's layout.
+     - the release run (record *Release 1.6*)
+   * - RF-m4
+     - Coverage counts a module once, so nothing shows that both halves of
+       every slice are read and written.
+     - minor
+     - ``make rf64-half-counts`` counts each half's reads and writes at the
+       macro pins in the workload and holds them to the wrapper's counts.
+     - record *64-word register file derivative*
+   * - RF-m5
+     - The derivative inherits the 5 ps hold margin on the flow's timer,
+       where the square's timer read 1.4 ps more than sign-off.
+     - minor
+     - The square's correlation fix (ECO margin 8.5 ps) applies to the
+       derivative too.
+     - the derivative's sign-off hold at FF
+   * - RF-m6
+     - The plan said every earlier layout stays as released, while the
+       square is re-released.
+     - minor
+     - The square is re-released in 1.6 for its hold margin alone; its
+       layout before the ECO is release 1.5's.
+     - record *Release 1.6*

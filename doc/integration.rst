@@ -371,9 +371,62 @@ keep M4 and M6 free of its own wiring in line with them outside the block.
 The top's M8 straps are assumed horizontal, VDD and VSS alternating, each net
 every 24 um from 6 um above the die's south edge, as for revision A, and the
 feed points are where they cross the square's M7 straps
-(``signoff/wdu_square_feeds.toml``). Hold at FF inside the square is
-+4.3 ps at sign-off, under the 5 ps that the other layouts keep for flat
-timing at the top, which reads hold inside a block a few ps worse than the
-block alone; a top that times the square flat should check its hold there.
-The figures come from the run records *Square-slot derivative* and
-*Release 1.5*.
+(``signoff/wdu_square_feeds.toml``). Release 1.6 re-releases the square
+for its hold margin alone: hold at FF inside the square is +11.6 ps at
+sign-off, against +4.3 ps in release 1.5, and the layout before the routed
+ECO is release 1.5's. The figures come from the run records *Square-slot
+derivative*, *Release 1.5* and *Release 1.6*.
+
+Release 1.6: the 64-word register file derivative
+-------------------------------------------------
+
+The 64-word register file derivative ``wdu_rf64`` is the WDU for a chip whose
+register-file compiler builds two-port instances of at most 64 words (*WDU
+specification*, section *64-word register file derivative*). It has the
+compact derivative's function, ports, clocks, modes, outside delays and share
+of the static drop, with each staging slice in two ``fakeregfile_64x64``
+macros, in revision A's width and a taller outline. Its hand-off folder is
+``build/wdu_rf64/handoff``, its sign-off ``signoff/wdu_rf64.toml``, and its
+constraints are ``constraints/wdu_rf64_func.sdc`` and
+``constraints/wdu_rf64_shift.sdc``, which the folder's SDC files are written
+from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - 64-word register file derivative
+   * - die, in revision A's frame
+     - (0, 16.20) to (193.32, 98.28) um
+     - (0, 0) to (193.32, 105.30) um
+   * - die area
+     - 15,867.7 um\ :sup:`2`
+     - 20,356.6 um\ :sup:`2`
+   * - north pins
+     - revision A's, in layer, shape and place
+     - revision A's in layer, shape and x, 7.02 um higher with the north edge
+   * - west pins
+     - revision A's, in layer, shape and place
+     - revision A's order and layers, in the northern 40% of the die
+   * - macros
+     - 10 x ``fakeregfile_128x64``
+     - 20 x ``fakeregfile_64x64``
+   * - power, workload at the full rate (estimate)
+     - 27.0 mW
+     - 43.2 mW
+   * - static drop, worst rail (estimate)
+     - 0.66%
+     - 0.64%
+   * - spare cells
+     - 32 groups
+     - 40 groups, listed in the folder's ``wdu_spares.txt``
+
+The derivative's abstract and GDS are in its own frame, whose origin is its
+die's lower-left corner, which is also revision A's origin, so a north pin at
+(x, y) in revision A's frame lies at (x, y + 7.02) in the derivative's. The
+top's M8 straps are assumed at revision A's pitch and offsets from that
+origin, and the feed points are where they cross the derivative's M7 straps
+(``signoff/wdu_rf64_feeds.toml``). Its power counts each of the 20 macros at
+exactly 1.5 mW. The figures come from the run records *64-word register file
+derivative* and *Release 1.6*.

@@ -1047,6 +1047,13 @@ through a port buffer in the rows below its north pin. The placement's
 repair removes the trunk buffer that the enable stage sets, as it does in
 revision A, so the port buffer drives the top branch 58.6 um away directly.
 
+Sign-off extracts the layout again with its own extractor and times it in
+its own timer, which read up to 3.1 ps less hold slack at FF than the flow's
+timer on release 1.5's layout, most of it at macro write inputs. The routed
+ECO therefore keeps 8.5 ps of hold by the flow's timer, the 5 ps margin of
+the other layouts plus that offset rounded up to the half ps, and sign-off
+reads at least 5 ps. The layout before the ECO is release 1.5's.
+
 Differences from the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1076,4 +1083,118 @@ The function, the file list and its synthesis, the clocks, modes,
 constraints, port budgets, the power bound, the share of static drop, the
 routing layers, the Vt rule, the scan targets, the chains by clock gate, the
 bench and its goals, and the interface document are the compact
+derivative's.
+
+64-word register file derivative
+--------------------------------
+
+The 64-word register file derivative ``wdu_rf64`` is the WDU for a third
+chip of the family, whose register-file compiler builds two-port instances of
+at most 64 words of 64 bits. It has the compact derivative's function (release
+1.3's function with ring free lists), revision A's ports, clocks, modes and
+port budgets, and revision A's north pins at their x coordinates, order and
+layers, and it is signed off at 850 MHz to the compact derivative's limits
+with a die area of at most 21,000 um\ :sup:`2` and no power bound. The
+released layouts are unaffected by it: its wrapper, file list, constraints,
+settings, floorplan script and pin file are files of its own.
+
+Staging slices of two macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each staging slice is one wrapper with the ports of the base wrapper (128
+entries of 64 bits, one read and one write a cycle) around two
+``fakeregfile_64x64`` macros: half 0 holds entries 0 to 63 and half 1
+entries 64 to 127. Address bit 6 steers the read enable and the write
+enable to one half, and bits 5 to 0 go to both. A select register loads bit
+6 of the read address on each read, at the edge at which the read half's
+output register loads, and picks that half's read data. The read data
+therefore holds between reads, as the base wrapper's does, and no cycle is
+added: a read at edge n gives its data after edge n + 1 in both. The select
+register, like the macros' output registers, is not reset, so the read data
+of a slice is unknown until its first read. No control output depends on it,
+since the issue passes read data to the lane outputs only for a beat that it
+has read. The assertion that one entry is never read and written at one
+edge is kept. Staging keeps 256 quads, and every figure and rule of the
+interface document holds unchanged.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The core is revision A's 3,500 sites wide and 187 row pairs high
+(189.00 x 100.98 um), and the die 193.32 x 105.30 um
+(20,356.6 um\ :sup:`2`). The compact derivative's cells and taps, about
+230 um\ :sup:`2` for the read selection and write fan-out, and 20 macros of
+234.08 um\ :sup:`2` fill 49% of that core. The die keeps revision A's origin,
+so rows, tracks and straps keep revision A's offsets, and the north edge
+rises by 7.02 um. Every north pin has revision A's layer, shape and x
+coordinate on the raised edge, and the west pins keep revision A's order and
+layers in the northern 40% of the die. The pin file
+``flow/wdu_rf64_pins.tcl`` is written by ``scripts/pins.tcl``.
+
+The macros stand at revision A's ten places on the south core edge, in five
+facing pairs of columns, bank 0 mirrored on the west and bank 1 on the east,
+slices west to east, header first. Each column holds a slice's lower half on
+the core edge and its upper half 28.08 um above it. The macros' obstructions
+on M1 to M4 are wide metal, which keeps 0.072 um from other wide metal, so
+the upper half stands on the first M4 track past that gap. A column shares
+its slice's write data and addresses, and its pins face the pair's 21.08 um
+channel. The channels are kept from the global placement up to the top of
+the upper macros, as is a strip of 4 um beside each pin edge, so that logic
+that joins two channels is placed in the band above the columns, where its
+wires cross on every horizontal layer, and not beside the columns, where
+only M6 crosses a macro. Repair, hold and tie cells may still stand in the
+channels.
+
+The arrangement was chosen at placement over a second row of upper halves
+above a band of cells (run record *64-word register file derivative*): the
+columns gave 15% shorter write and read buses and more slack on every port
+path but the intake's.
+
+Grid, hold, leakage and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is revision A's, with straps of the same widths and pitches over the
+taller core and the macro straps over each of the 20 macros, fed where the
+top's M8 straps cross the M7 straps. The requirements count each SRAM at
+1.5 mW, so the 20 macros count 30 mW, and the macro view drops the kit's
+internal power and leakage, as the compact derivative's does. The hold
+method, the leakage stage and the scan chains by clock gate are the compact
+derivative's. The routed ECO keeps 8.5 ps of hold by the flow's timer, as
+the square's does (section *Square-slot derivative*). The spare groups are the compact derivative's, on an
+8 by 5 grid over the taller core.
+
+Differences from the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - 64-word register file derivative
+   * - staging slice
+     - one ``fakeregfile_128x64``
+     - two ``fakeregfile_64x64`` behind the same wrapper ports
+   * - constraints
+     - revision A's, derating ``fakeregfile_128x64``
+     - its own pair, the same but derating ``fakeregfile_64x64``
+   * - die, in revision A's frame
+     - (0, 16.20) to (193.32, 98.28) um
+     - (0, 0) to (193.32, 105.30) um
+   * - die area limit
+     - 17,500 um\ :sup:`2`
+     - 21,000 um\ :sup:`2`
+   * - power limit
+     - 29.5 mW on the workload at TT
+     - none
+   * - macros
+     - one row of ten on the south core edge
+     - ten columns of two on the south core edge
+   * - spare cells
+     - 32 groups, 8 by 4
+     - 40 groups, 8 by 5
+
+The function and its bench, the ports, clocks, modes, uncertainty, on-chip
+variation, port budgets, the share of static drop, the routing layers, the
+Vt rule, the scan targets and the interface document are the compact
 derivative's.
