@@ -375,7 +375,7 @@ $(BUILD)/3_spares.odb: $(BUILD)/stamps/spares.sha
 	$(call stage,3_spares,spares)
 endif
 
-$(BUILD)/stamps/place.sha: $(PLACE_START) $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/place.tcl flow/scan_enable.tcl FORCE
+$(BUILD)/stamps/place.sha: $(PLACE_START) $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_VIEW) $(COMMON) flow/place.tcl flow/scan_enable.tcl flow/port_buffers.tcl FORCE
 	$(stamp)
 
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place.sha

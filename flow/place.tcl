@@ -17,12 +17,21 @@ repair_design -max_utilization $max_utilization
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "buffer_ports and repair_design added $added cells"
 
+if {$port_buffer_rows > 0} {
+  source flow/port_buffers.tcl
+}
+
 # new cells sit on their drivers, so many of them call for a placement pass
 if {$added > $incremental_placement_share * $cells_before} {
   global_placement -incremental -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
 }
 detailed_placement
+if {$port_buffer_rows > 0} {
+  foreach buffer $port_buffers {
+    $buffer setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 
 # setup at ss, then hold at ff

@@ -95,6 +95,8 @@ set setup_margin 0
 set hold_margin 5
 set place_hold_repair 1
 set max_utilization 70
+# port buffers legalized at their pins over this many rows, none by default
+set port_buffer_rows 0
 # revision B keeps the netlist's logic
 set keep_logic 0
 
