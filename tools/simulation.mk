@@ -78,13 +78,15 @@ bench-slots10:
 
 # The reads and writes of each macro half of the 64-word register file
 # derivative in the workload run, counted at the macro pins by a module bound
-# into the staging wrapper, since coverage counts a module once. The count
-# script is shown to fail on two bad logs first.
+# into the staging wrapper, since coverage counts a module once. The bench is
+# built in Verilator, where sign-off runs it, from the file list, which reads
+# the changed RTL of width mode 3. The count script is shown to fail on two
+# bad logs first.
 RF64_HALF_DIR = build/wdu_rf64/half_counts
 RF64_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_rf64.json"))["files"]))')
 RF64_HALF_CASES = tests/cases/rf64/half_counts_one_unread.log tests/cases/rf64/half_counts_both_read.log
 .PHONY: rf64-half-counts
-rf64-half-counts:
+rf64-half-counts: mode3-rtl
 	@for case in $(RF64_HALF_CASES); do \
 	  if python3 scripts/half_counts.py $$case > /dev/null 2>&1; then \
 	    echo "half counts: $$case passed, and must fail"; exit 1; \
