@@ -778,10 +778,11 @@ own-checks-rf64: $(REVISION_A_BUILD)/final.def
 	test $$failed -eq 0
 
 # The derivative's floorplan rule on bad layouts, which must fail: revision
-# A's final layout, whose ten 128-word macros are not the rule's, and a copy
-# of the derivative's layout in which the upper half of bank 1 of slice 3
+# A's final layout, whose ten 128-word macros are not the rule's, a copy of
+# the derivative's layout in which the upper half of bank 1 of slice 3
 # stands one site west of its column, in its channel, since east of it
-# stands the next slice's macro.
+# stands the next slice's macro, and one in which the upper half of bank 0
+# of slice 3 stands one M4 track low, 0.032 um from its lower half.
 rf64-floorplan-rule-cases:
 	@mkdir -p $(dir $(FLOORPLAN_CASE))
 	@if output=$$(LAYOUT=$(REVISION_A_BUILD)/final.odb FLOORPLAN_RULE=rf64 \
@@ -804,6 +805,17 @@ rf64-floorplan-rule-cases:
 	  echo "$@: failed without naming the macro out of its column alone"; exit 1; \
 	fi; \
 	echo "$@: fails with a macro out of its column and names it, as it must"
+	LAYOUT=$(BUILD)/final.odb FLOORPLAN_CASE=$(FLOORPLAN_CASE) FLOORPLAN_CASE_KIND=move \
+	  FLOORPLAN_CASE_MACRO="0 3 1" FLOORPLAN_CASE_SHIFT=0 FLOORPLAN_CASE_RISE=-0.048 $(PNR) scripts/floorplan_case.tcl
+	@if output=$$(LAYOUT=$(FLOORPLAN_CASE) FLOORPLAN_RULE=rf64 $(PNR) scripts/check_floorplan.tcl 2>&1); then \
+	  echo "$$output"; echo "$@: passed with an upper macro one M4 track low, and must fail"; exit 1; \
+	fi; \
+	echo "$$output" | grep -E '^(FAIL|floorplan check)'; \
+	if ! echo "$$output" | grep -Eq '^floorplan check: 1 failed$$' \
+	  || ! echo "$$output" | grep -Eq '^FAIL macros: .*g_bank\\?\[0\\?\]\.g_slice\\?\[3\\?\]\.u_sram\.g_half\\?\[1\\?\]\.u_macro stands 28\.032 um above .* and 0\.000 um east of it'; then \
+	  echo "$@: failed without naming the upper macro that stands too low alone"; exit 1; \
+	fi; \
+	echo "$@: fails with an upper macro one M4 track low and names it, as it must"
 else
 own-checks-rf64 rf64-floorplan-rule-cases:
 	@echo "$@: FAIL, run with DERIVATIVE=rf64"; exit 1

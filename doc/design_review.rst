@@ -917,11 +917,11 @@ Review of the 64-word register file derivative plan
 ---------------------------------------------------
 
 The plan for the 64-word register file derivative, with the square's hold
-margin and a release 1.5 checksum gate in the same release, was read by one
-reviewer who had the requirements, the plan, the released project and the
-kit's macro views, and who ran nothing. The two-macro wrapper, the area
-estimate, the read path, the static drop and both macro arrangements were
-worked through and found to fit. The plan was then fixed as follows.
+margin and a release 1.5 checksum gate in the same release, was reviewed
+against the requirements, the released project and the kit's macro views,
+with nothing run. The two-macro wrapper, the area estimate, the read path,
+the static drop and both macro arrangements were worked through and found
+to fit. The plan was then fixed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -969,7 +969,7 @@ worked through and found to fit. The plan was then fixed as follows.
      - minor
      - 21,000 um2 is about 3% over the estimate of 20,360 um2, at most 193
        row pairs.
-     - goal ``die_area_um2`` (20,356.6 um2)
+     - goal ``die_area_um2`` (20,252.2 um2)
    * - RF-m2
      - Revision A's pin file fixes the north edge, so the taller die's south
        edge would drop below the origin and clamped offsets would take the
@@ -1010,3 +1010,88 @@ worked through and found to fit. The plan was then fixed as follows.
      - The square is re-released in 1.6 for its hold margin alone; its
        layout before the ECO is release 1.5's.
      - record *Release 1.6*
+
+Review of the 64-word register file derivative
+----------------------------------------------
+
+The wrapper, the floorplan, the square's hold fix, the shared edits, the
+release 1.5 gate, the run record and the sign-off configuration were read
+by a reader who had no part in them, with the build outputs, the derivative's
+floorplan and spare checks and their bad layouts, a rerun of the square's
+ECO and of the derivative's stages in a scratch folder, and light queries on
+the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The floorplan rule's bad layout moved the upper half of bank 1 of
+       slice 3 one site east, into the next slice's macro, so the check
+       failed on the overlap and not on the column, and the own checks
+       failed.
+     - serious
+     - The case moves it one site west, into its channel.
+     - ``make rf64-floorplan-rule-cases DERIVATIVE=rf64``
+   * - RR-2
+     - No bad layout showed the stacked row's pitch check failing, the check
+       that keeps the halves apart for the M4 spacing rule.
+     - minor
+     - A third case stands the upper half of bank 0 of slice 3 one M4 track
+       low (28.032 um), which the rule names alone.
+     - ``make rf64-floorplan-rule-cases DERIVATIVE=rf64``
+   * - RR-3
+     - The ECO's 8.5 ps was explained as up to 1.9 ps of parasitics and
+       1.0 ps of delay calculation, which do not add up to the 3.1 ps used,
+       and it cited a correlation that was not yet written down; ten
+       endpoints bound nothing beyond themselves.
+     - minor
+     - The parts are 0.6 to 2.1 ps of parasitics and up to 1.0 ps at macro
+       endpoints, 3.05 ps at most in sum; the correlation is in the record.
+       Sign-off's own hold figure, not the sample, is what is held to 5 ps.
+     - record *Release 1.6*; sign-off hold at FF of the square and the
+       derivative
+   * - RR-4
+     - ``make rf64-half-counts`` read the changed RTL of width mode 3
+       without making it, so it failed on its own in a clean tree.
+     - minor
+     - It makes that RTL first, and its comment says why it builds the
+       bench in Verilator: sign-off runs the bench there.
+     - ``make rf64-half-counts`` in the release run
+   * - RR-5
+     - The routed derivative filled 48.60% of its core, 0.1 points over the
+       floor of the band, so any small change would fail the floorplan
+       check and the sign-off goal.
+     - minor
+     - The core was cut from 187 to 186 row pairs (48.9%).
+     - floorplan check; goal ``utilisation_pct``
+   * - RR-6
+     - Comments named wide-metal spacing on M1 to M4 (only M4 has the
+       table), counted the overflow attempts wrongly, and said the channel
+       keep-out stopped at the address pins while its value reached the top
+       of the macros.
+     - minor
+     - Corrected, with the keep-out now 18 um above the upper macros'
+       lower edge.
+     - ``flow/settings_rf64.tcl``, ``flow/floorplan_rf64.tcl``
+   * - RR-7
+     - The record said the sign-off ran on a rebuild of the committed flow
+       at four threads, while its build predated the commit and sign-off ran
+       on 8 cores; the release 1.5 file said all its checksums came from a
+       rebuild that had not yet built the change on revision B.
+     - minor
+     - The record says what was run; the release run rebuilds and signs off
+       from the committed tree, and the record *Release 1.6* gives which
+       build gave each checksum.
+     - record *Release 1.6*
+   * - RR-8
+     - The derivative's margin rests on the square's measurement alone.
+     - minor
+     - Stated; on the derivative the flow's timer read 11.6 ps where
+       sign-off read 10.6 ps at their worst endpoints, inside the margin.
+     - record *64-word register file derivative*

@@ -399,13 +399,13 @@ from.
      - 64-word register file derivative
    * - die, in revision A's frame
      - (0, 16.20) to (193.32, 98.28) um
-     - (0, 0) to (193.32, 105.30) um
+     - (0, 0) to (193.32, 104.76) um
    * - die area
      - 15,867.7 um\ :sup:`2`
-     - 20,356.6 um\ :sup:`2`
+     - 20,252.2 um\ :sup:`2`
    * - north pins
      - revision A's, in layer, shape and place
-     - revision A's in layer, shape and x, 7.02 um higher with the north edge
+     - revision A's in layer, shape and x, 6.48 um higher with the north edge
    * - west pins
      - revision A's, in layer, shape and place
      - revision A's order and layers, in the northern 40% of the die
@@ -414,17 +414,17 @@ from.
      - 20 x ``fakeregfile_64x64``
    * - power, workload at the full rate (estimate)
      - 27.0 mW
-     - 43.2 mW
+     - 43.6 mW
    * - static drop, worst rail (estimate)
      - 0.66%
-     - 0.64%
+     - 0.59%
    * - spare cells
      - 32 groups
      - 40 groups, listed in the folder's ``wdu_spares.txt``
 
 The derivative's abstract and GDS are in its own frame, whose origin is its
 die's lower-left corner, which is also revision A's origin, so a north pin at
-(x, y) in revision A's frame lies at (x, y + 7.02) in the derivative's. The
+(x, y) in revision A's frame lies at (x, y + 6.48) in the derivative's. The
 top's M8 straps are assumed at revision A's pitch and offsets from that
 origin, and the feed points are where they cross the derivative's M7 straps
 (``signoff/wdu_rf64_feeds.toml``). Its power counts each of the 20 macros at

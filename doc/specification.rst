@@ -1120,13 +1120,15 @@ interface document holds unchanged.
 Outline and macros
 ~~~~~~~~~~~~~~~~~~
 
-The core is revision A's 3,500 sites wide and 187 row pairs high
-(189.00 x 100.98 um), and the die 193.32 x 105.30 um
-(20,356.6 um\ :sup:`2`). The compact derivative's cells and taps, about
-230 um\ :sup:`2` for the read selection and write fan-out, and 20 macros of
-234.08 um\ :sup:`2` fill 49% of that core. The die keeps revision A's origin,
+The core is revision A's 3,500 sites wide and 186 row pairs high
+(189.00 x 100.44 um), and the die 193.32 x 104.76 um
+(20,252.2 um\ :sup:`2`). The routed cells, taps and 20 macros of
+234.08 um\ :sup:`2` fill 48.9% of that core. An outline of 187 row pairs,
+sized from the compact derivative's cells and taps with about
+230 um\ :sup:`2` for the read selection and write fan-out, routed at 48.6%,
+0.1 points over the floor of the band, so the core was cut by one row pair. The die keeps revision A's origin,
 so rows, tracks and straps keep revision A's offsets, and the north edge
-rises by 7.02 um. Every north pin has revision A's layer, shape and x
+rises by 6.48 um. Every north pin has revision A's layer, shape and x
 coordinate on the raised edge, and the west pins keep revision A's order and
 layers in the northern 40% of the die. The pin file
 ``flow/wdu_rf64_pins.tcl`` is written by ``scripts/pins.tcl``.
@@ -1138,12 +1140,14 @@ the core edge and its upper half 28.08 um above it. The macros' obstructions
 on M1 to M4 are wide metal, which keeps 0.072 um from other wide metal, so
 the upper half stands on the first M4 track past that gap. A column shares
 its slice's write data and addresses, and its pins face the pair's 21.08 um
-channel. The channels are kept from the global placement up to the top of
-the upper macros, as is a strip of 4 um beside each pin edge, so that logic
-that joins two channels is placed in the band above the columns, where its
-wires cross on every horizontal layer, and not beside the columns, where
-only M6 crosses a macro. Repair, hold and tie cells may still stand in the
-channels.
+channel. The channels are kept from the global placement up to 18 um above
+the upper macros' lower edge, past their data and address pins, as is a
+strip of 4 um beside each pin edge, so that logic that joins two channels is
+placed higher, where its wires cross on every horizontal layer, and not
+beside those pins, where only M6 crosses a macro. Repair, hold and tie cells
+may still stand in the kept parts. Each port's buffer is legalized at the
+point of the core nearest its pin, so that no port net runs along the north
+rows.
 
 The arrangement was chosen at placement over a second row of upper halves
 above a band of cells (run record *64-word register file derivative*): the
@@ -1180,7 +1184,7 @@ Differences from the compact derivative
      - its own pair, the same but derating ``fakeregfile_64x64``
    * - die, in revision A's frame
      - (0, 16.20) to (193.32, 98.28) um
-     - (0, 0) to (193.32, 105.30) um
+     - (0, 0) to (193.32, 104.76) um
    * - die area limit
      - 17,500 um\ :sup:`2`
      - 21,000 um\ :sup:`2`

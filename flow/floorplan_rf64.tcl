@@ -97,11 +97,11 @@ if {$macro_pin_keepout > 0} {
 }
 
 # The channels between the facing columns are kept from the global
-# placement from the core edge up to the upper macros' address pins, so that
-# logic that joins two channels is placed higher, where it can cross on
-# every horizontal layer, and not beside the pins' rows, where only M6
-# crosses the macros. The upper part of each channel keeps room for cells.
-# Repair, hold and tie cells may still be legalized in the kept part.
+# placement from the core edge up to a height above the upper macros' lower
+# edge, so that logic that joins two channels is placed higher, where it can
+# cross on every horizontal layer, and not beside the macros' pin rows, where
+# only M6 crosses the macros. Repair, hold and tie cells may still be
+# legalized in the kept part.
 if {$macro_channel_keepout ne ""} {
   set block [ord::get_db_block]
   set halo [ord::microns_to_dbu $macro_halo]

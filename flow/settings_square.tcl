@@ -93,7 +93,7 @@ set route_overflow_limit 1
 # Sign-off extracts the layout again with its own extractor and times it in
 # its own timer. On the square's release 1.5 layout, at the ten endpoints
 # with the least hold slack at FF in sign-off, the flow's timer read 0.1 to
-# 3.1 ps more slack: up to 1.9 ps from the parasitics (the same timer with
+# 3.1 ps more slack: up to 2.1 ps from the parasitics (the same timer with
 # sign-off's parasitics read within 1.0 ps of sign-off) and about 1.0 ps
 # from the delay of the buffer that drives a macro's clock pins. Macro write
 # inputs carry the largest offsets (run record Release 1.6, hold

@@ -7,11 +7,12 @@ behind revision A's north pins, in revision A's width and a taller outline
 (*WDU specification*, section *64-word register file derivative*).
 Commands: ``make final views DERIVATIVE=rf64``, then ``signoff run
 signoff/wdu_rf64.toml`` and ``make own-checks-rf64 DERIVATIVE=rf64``. Every
-run below used four threads. The trial runs were made on the working tree
+flow run below used four threads; the sign-off runs used 8 cores. The trial runs were made on the working tree
 after ca20788 with the settings changed by hand between runs, in
 ``build/wdu_rf64`` and, for the second arrangement, in a copy of the tree
 with a build folder of its own. The flow that closed was committed in
-f33fa4b.
+f33fa4b, f85117d and the commit that adds this record's sign-off section,
+which sets the outline, keep-outs and port buffers.
 
 Wrapper and bench
 -----------------
@@ -90,15 +91,19 @@ Outline
 The compact derivative's cells and taps (4,433.5 um2), about 230 um2 for the
 read selection and write fan-out, and 20 macros of 8.36 x 28.0 um
 (4,681.6 um2) come to about 9,345 um2, 49% of 187 row pairs of revision A's
-width (189.00 x 100.98 um). The die is 193.32 x 105.30 um (20,356.6 um2),
-under the 21,000 um2 goal. It keeps revision A's origin, so rows, tracks and
-straps keep revision A's offsets, and the north edge rises by 7.02 um. The
-pin file ``flow/wdu_rf64_pins.tcl`` is written by ``scripts/pins.tcl`` from
-revision A's settings and the derivative's: every north pin has revision
-A's layer, shape and x coordinate, 7.02 um higher, and the 55 west pins keep
-revision A's order and layers in the northern 40% of the new height.
-Synthesis of ``design_rf64.json`` gave 19,595 cells, 6,956 of them
-flip-flops, 7,895.7 um2 with the macros.
+width (189.00 x 100.98 um), and the first runs used that outline. The layout
+routed there measured 9,275 um2 with taps, 48.60% of its core (sign-off's
+``utilisation_pct``), 0.1 points over the floor of the band, so the core
+was cut to 186 row pairs (189.00 x 100.44 um), where the layout that closed
+measures 48.9%. The die is 193.32 x 104.76 um (20,252.2 um2), under the
+21,000 um2 goal. It keeps revision A's origin, so rows, tracks and straps
+keep revision A's offsets, and the north edge rises by 6.48 um. The pin file
+``flow/wdu_rf64_pins.tcl`` is written by ``scripts/pins.tcl`` from revision
+A's settings and the derivative's: every north pin has revision A's layer,
+shape and x coordinate, 6.48 um higher, and the 55 west pins keep revision
+A's order and layers in the northern 40% of the new height. Synthesis of
+``design_rf64.json`` gave 19,595 cells, 6,956 of them flip-flops,
+7,895.7 um2 with the macros.
 
 Macro arrangements at placement
 -------------------------------
@@ -154,11 +159,11 @@ The target was no gcell edge over at the shared adjustment of 0.25, which was
 not changed. The first global route stage ended 6 edges over, all
 horizontal, beside the pin edges of slice 2's upper macros, at the height of
 their write data and address pins. The congestion report names the nets:
-the transport registers of slice 2's write data stood in slice 1's channel
+the transport registers of slice 2's write data stood in slice 1's channel,
 and the read and write address trees of a bank ran from channel to channel
 at that height, so their wires crossed the macro columns on M6, the only
-horizontal layer over a macro. The attempts, each a full run from the
-floorplan:
+horizontal layer over a macro. Each attempt below was a full run from the
+floorplan, at 187 row pairs unless noted.
 
 .. list-table::
    :header-rows: 1
@@ -173,70 +178,101 @@ floorplan:
      - cells crowding the pin edges
      - 1 (M6, capacity 6, usage 7, beside slice 2's bank 0 upper macro)
    * - ``two_rows`` with a routing band of 3.024 um between the rows, 4 um
-       keep-outs
+       keep-outs (and 20.16 um with 2 um keep-outs)
      - no horizontal layer but M6 between the channels
-     - 6
-   * - channels kept from the global placement up to the top of the upper
-       macros, 4 um keep-outs, halves 28.08 um apart
+     - 6 (7)
+   * - halves 28.08 um apart (see below), 4 um keep-outs
+     - the same as the second attempt at the legal pitch
+     - 13
+   * - channels also kept from the global placement up to the top of the
+       upper macros
      - wires between channels placed beside the columns
-     - 6
-   * - the same, channels kept up to 18 um above the upper macros' lower
-       edge
+     - 6, all in the band under the middle of the north edge
+   * - the same, up to 18 um above the upper macros' lower edge
      - keep room for cells in the upper channels
-     - 10
+     - 10, most under the north edge
+   * - each port's buffer legalized at its pin, with either keep-out
+     - port nets running along the north rows (below)
+     - 4 (full keep-out), 1 (18 um)
+   * - the last, at 186 row pairs
+     - the utilization margin (see *Outline*)
+     - 2
+
+The north-edge overflow of the later runs listed port nets: ``quad_bary``,
+``fb_divergence`` and ``lane_header`` bits whose buffers stood 45 to 70 um
+from their pins, so their nets ran along the north rows. The placement
+inserts a buffer at each port and then places it as it places any cell.
+Measured as the distance from each port's pin to the nearest cell on its
+net, the released revision A has a median of 12 um and 445 of 1,406 ports
+over 20 um, the compact 238 and this derivative 257. The derivative's
+placement now legalizes each port's buffer at the point of the core nearest
+its pin, spread over the first six rows (``flow/port_buffers.tcl``, chosen
+by ``port_buffer_rows``, off for the released layouts), and keeps it there
+through the incremental global placement. Every port then has a cell within
+4.4 um of its pin, and the north-edge overflow went. Setup at SS after the
+ECO was +202.2 ps in the last run without it (full keep-out, 187 row pairs)
+and is +162.3 ps in the layout that closed, which also has the shorter
+keep-out and core; which change took the 40 ps was not separated.
 
 The run with one edge over then left 10 router violations, all M4 spacing
 between the lower and upper macro of a column. The upper halves stood
 28.032 um above the lower, one M4 track clear, which leaves 0.032 um between
-the macros' obstructions. These are wide metal on M1 to M4, and the kit's
-spacing table keeps 0.072 um between wide metal, so the halves now stand
-28.08 um apart, the first M4 track past that. At that pitch the 4 um
-keep-outs alone left 13 edges over. The full channel keep-out was kept: its
-6 edges are all in the logic band under the middle of the north edge (x 77
-to 100 um, one track over each), none beside a macro, and detailed routing
-ends with no violation. The miss is listed in ``signoff/pending`` with the
-figure, and the derivative's ``route_overflow_limit`` is 6, so the stage
-stops if a change makes it worse. The figures move by several edges with
-small changes of placement, as they did for the square.
+the macros' M4 obstructions. These are wide metal, and the kit's M4 spacing
+table keeps 0.072 um between wide metal and other M4, so the halves now
+stand 28.08 um apart, the first M4 track past that.
 
-The stage that closed ends with::
+The layout that closed enters detailed routing 2 edges over, each one track
+over, just above the middle columns (x 77.5 um, y 60 to 62 um), and detailed
+routing ends with no violation. The figures move by several edges with
+small changes of placement, as they did for the square. The miss is listed
+in ``signoff/pending`` with the figure, and the derivative's
+``route_overflow_limit`` is 2, so the stage stops if a change makes it worse.
+The stages that closed end with::
 
-   global route overflow: 6 gcell edges
-
-and the routed and ECO stages with::
-
+   global route overflow: 2 gcell edges
    router violations: 0
-   setup at ss: worst 202.2 ps, total 0.0 ps
-   ECO: 449 cells added, 1061 nets to route again
-   hold at ff: worst 12.2 ps, total 0.0 ps
+   ECO: 741 cells added, 1542 nets to route again
+   setup at ss: worst 162.3 ps, total 0.0 ps
+   hold at ff: worst 11.6 ps, total 0.0 ps
 
 Sign-off
 --------
 
-``signoff run signoff/wdu_rf64.toml`` on the layout of the committed flow
-(f33fa4b, rebuilt with comment changes only) passed every check but
-``record``, which has no row for the derivative until a run with
-``--record`` (record *Release 1.6*)::
+``signoff run signoff/wdu_rf64.toml -j 8`` on the layout of the flow that
+closed (the working tree after 9abdb4e, committed next with this section)
+passed every check but ``record``, which has no row for the derivative
+until a run with ``--record`` (record *Release 1.6*)::
 
-   PASS  slack        36 of 36 items passed, 113 s
-   PASS  routing      5 of 5 items passed, 623 s
-   PASS  bench        16 of 16 items passed, 676 s
+   PASS  slack        36 of 36 items passed, 146 s
+   PASS  ir           2 of 2 items passed, 682 s
+   PASS  routing      5 of 5 items passed, 710 s
+   PASS  mutants      2 of 2 items passed, 817 s
    PASS  goals        6 of 6 items passed, 0 s
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL wdu_rf64 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The project's own checks (``make own-checks-rf64 DERIVATIVE=rf64``) passed
-but for the floorplan rule's second bad layout, which moved the upper half
-of bank 1 of slice 3 one site east, into the next slice's macro: the check
-then failed on the overlap and not on the column, so the case moves it one
-site west into its channel, where the rule names it alone::
+The project's own checks (``make own-checks-rf64 DERIVATIVE=rf64``) passed::
 
-   PASS utilization: 48.60% of the core, at most 49.5%, at least 48.5%
+   PASS utilization: 48.87% of the core, at most 49.5%, at least 48.5%
+   PASS pins: 1353 north pins in spine order on M5 and M7, 55 west pins above 62.856 um, none south or east
    PASS macros: 10 macros 0.000 um above the south core edge, 10 macros stacked 28.08 um above row 0 with pins on M4 tracks, ...
    pin comparison: PASS, every north pin has revision A's layer, shape and x coordinate, on the raised north edge
-   PASS vt: SLVT 21 of 28159 cells, 0.1%, at most 32%
+   PASS vt: SLVT 16 of 28277 cells, 0.1%, at most 32%
    rf64-floorplan-rule-cases: revision A fails the derivative's macro rule, as it must
    rf64-floorplan-rule-cases: fails with a macro out of its column and names it, as it must
+   rf64-floorplan-rule-cases: fails with an upper macro one M4 track low and names it, as it must
+   own checks of the 64-word register file derivative: 0 failed
+
+The floorplan rule's case with a macro out of its column first moved the
+upper half of bank 1 of slice 3 one site east, into the next slice's macro,
+so the check failed on the overlap and not on the column; it now moves it
+one site west into its channel. The case with an upper macro one M4 track
+low shows the stacked row's pitch check failing. ``make rf64-half-counts``
+passed as above.
+
+On its own worst endpoint the flow's timer read hold at FF +11.6 ps after
+the ECO and sign-off +10.6 ps, an offset of 1.0 ps, inside the 3.1 ps that
+the ECO's margin allows (record *Release 1.6*, hold correlation).
 
 Against the compact derivative
 ------------------------------
@@ -244,8 +280,7 @@ Against the compact derivative
 The derivative's figures are from the sign-off run above, its own checks and
 ``make placement-figures`` on its final layout with the routed parasitics;
 the compact's are from its sign-off in the release 1.4 run's configuration
-(record *Square-slot derivative*), whose layout 1.5 and 1.6 rebuild byte for
-byte.
+(record *Square-slot derivative*), whose layout 1.5 rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -255,73 +290,73 @@ byte.
      - 64-word register file derivative
    * - die
      - 193.32 x 82.08 um, 15,867.7 um2
-     - 193.32 x 105.30 um, 20,356.6 um2 (goal at most 21,000)
+     - 193.32 x 104.76 um, 20,252.2 um2 (goal at most 21,000)
    * - macro area
      - 10 x 280.9 um2, 2,809.0 um2
      - 20 x 234.08 um2, 4,681.6 um2
    * - cells, utilization
      - 4,369.9 um2, 49.28%
-     - 4,505.1 um2, 48.60%
+     - 4,506.9 um2, 48.87%
    * - routed wire length
      - 304,978 um
-     - 360,642 um
+     - 360,333 um
    * - global route overflow entering detailed routing
      - 6 gcell edges
-     - 6 gcell edges
+     - 2 gcell edges
    * - intake in / ``quad_ready`` out, routed
      - +244.4 / +218.4 ps
-     - +241.9 / +224.8 ps
+     - +229.9 / +249.9 ps
    * - feedback in
      - +318.8 ps
-     - +325.7 ps
+     - +334.1 ps
    * - descriptor out / ``desc_ready`` in
      - +281.7 / +233.0 ps
-     - +247.6 / +220.7 ps
+     - +236.9 / +221.0 ps
    * - lane out / ``lane_ready`` in
      - +243.2 / +214.3 ps
-     - +264.7 / +202.2 ps
+     - +214.0 / +162.3 ps
    * - setup at SS, ``func`` / ``shift``
      - +215.7 / +959.4 ps
-     - +198.3 / +949.7 ps
+     - +166.4 / +948.1 ps
    * - hold at FF, both modes
      - +9.9 ps
-     - +11.8 ps
+     - +10.6 ps
    * - ``clk`` insertion at SS, skew (sign-off)
      - 238.4 ps, 16.2 ps
-     - 224.8 ps, 31.6 ps
+     - 232.1 ps, 27.7 ps
    * - power: registers, clock, combinational, macros
      - 5.87, 1.94, 3.99, 15.21 mW
-     - 5.78, 2.11, 4.90, 30.47 mW
+     - 6.00, 2.08, 5.07, 30.41 mW
    * - power, total (estimate)
      - 27.01 mW
-     - 43.24 mW
+     - 43.57 mW
    * - power without the macros, like for like (estimate)
      - 11.80 mW
-     - 12.78 mW
+     - 13.15 mW
    * - static drop, worst rail (estimate)
      - 0.66%
-     - 0.64%
+     - 0.59%
    * - hold cells (flow's final report)
      - 2,167, 157.0 um2
-     - 2,322, 182.2 um2
+     - 2,543, 193.8 um2
    * - leakage stage: cells moved, setup at placement
      - 6,998, 261.7 to 105.1 ps
-     - 6,998, 240.3 ps before
+     - 5,330, 241.9 to 170.2 ps
 
 The 20 macros count 30 mW where the compact's 10 count 15 mW, each at the
-specification's 1.5 mW (the macro figures carry about 0.2 to 0.5 mW of
-switching on the macro pins besides). Like for like, without the macros,
-the derivative draws 0.98 mW more: 0.91 mW of combinational power, for the
-read selection and the write fan-out to two macros and for the longer
-wires, and 0.17 mW more on the clock, which reaches 40 macro clock pins. Its
-wiring is 18% longer, most of it in the read buses, which now run from the
-macros to the band above the columns. The static drop is about the compact's:
-the taller core has more M7 straps and feed points (90 on VDD), which carry
-the added macro power. The clock skew at sign-off is 31.6 ps against
-the compact's 16.2 ps, just over the tree builder's goal of 30 ps (the
-project's own report reads 32.1 ps among the registers at SS and 18.3 ps at
-FF, and sign-off's clock check passed); its cause was not analyzed. Hold at FF is +11.8 ps with the ECO's 8.5 ps margin (record
-*Release 1.6*, hold correlation).
+specification's 1.5 mW (the macro figures carry 0.2 and 0.4 mW of switching
+on the macro pins besides). Like for like, without the macros, the
+derivative draws 1.35 mW more: 1.08 mW of combinational power, for the read
+selection, the write fan-out to two macros and the longer wires, 0.14 mW on
+the clock, which reaches 40 macro clock pins, and 0.13 mW on the registers.
+Its wiring is 18% longer, most of it in the read buses, which run from the
+macros to the band above the columns. The static drop is about the
+compact's: the taller core has more M7 straps and feed points (90 on VDD),
+which carry the added macro power. The worst setup path starts at ``lane_ready``
+(+162.3 ps routed, 52 ps less than the compact's); it was not analyzed
+further. The clock skew at sign-off is 27.7 ps against the compact's
+16.2 ps; its cause was not analyzed. Hold at FF is +10.6 ps with the ECO's
+8.5 ps margin.
 
 Not run or not judged
 ---------------------

@@ -77,6 +77,12 @@ switch $kind {
       error "set FLOORPLAN_CASE_MACRO to a bank, a slice and a half where there are halves, and FLOORPLAN_CASE_SHIFT to a distance east in um"
     }
     set shift [setting FLOORPLAN_CASE_SHIFT]
+    set rise [setting FLOORPLAN_CASE_RISE]
+    if {$rise eq ""} {
+      set rise 0
+    } elseif {![string is double -strict $rise]} {
+      error "FLOORPLAN_CASE_RISE is a distance north in um"
+    }
     set macro ""
     foreach inst [macros] {
       if {[macro_place_key $inst] eq $key} {
@@ -90,7 +96,7 @@ switch $kind {
     set was [ord::dbu_to_microns [[$macro getBBox] xMin]]
     $macro setPlacementStatus PLACED
     lassign [$macro getLocation] x y
-    $macro setLocation [expr {$x + [ord::microns_to_dbu $shift]}] $y
+    $macro setLocation [expr {$x + [ord::microns_to_dbu $shift]}] [expr {$y + [ord::microns_to_dbu $rise]}]
     $macro setPlacementStatus $status
 
     # Rows under the moved macro's halo are cut back to it, as the floorplan
@@ -125,7 +131,7 @@ switch $kind {
       }
       incr cut
     }
-    puts "floorplan case: moved [$macro getName] from $was to [ord::dbu_to_microns [$box xMin]] um and cut $cut rows around its halo"
+    puts "floorplan case: moved [$macro getName] [format %g $shift] um east and [format %g $rise] um north, from x = $was to [ord::dbu_to_microns [$box xMin]] um, and cut $cut rows around its halo"
   }
 
   layer {
