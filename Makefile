@@ -1466,7 +1466,7 @@ $(BUILD)/wdu_final.png: $(BUILD)/final.odb flow/picture.tcl
 	@test -s $@
 
 # small pictures of the routed and the placed block, of revision B, of the
-# 1 GHz grade and of the two derivatives (cells and macros, wires left out,
+# 1 GHz grade and of the three derivatives (cells and macros, wires left out,
 # spare cells in green), committed
 doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=doc/wdu_layout.png IMAGE_WIDTH=900 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
@@ -1481,7 +1481,9 @@ doc-picture: $(BUILD)/final.odb flow/picture.tcl
 	convert doc/wdu_compact_layout.png -colors 16 doc/wdu_compact_layout.png
 	QT_QPA_PLATFORM=offscreen DEF=build/wdu_square/final.def IMAGE=doc/wdu_square_layout.png IMAGE_WIDTH=600 SPARES=1 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
 	convert doc/wdu_square_layout.png -colors 16 doc/wdu_square_layout.png
-	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png -a -s doc/wdu_compact_layout.png -a -s doc/wdu_square_layout.png
+	QT_QPA_PLATFORM=offscreen DEF=build/wdu_rf64/final.def IMAGE=doc/wdu_rf64_layout.png IMAGE_WIDTH=900 SPARES=1 DERIVATIVE=rf64 openroad -no_init -no_splash -threads 4 -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_doc.log 2>&1 || (tail -n 20 $(BUILD)/logs/picture_doc.log; exit 1)
+	convert doc/wdu_rf64_layout.png -colors 16 doc/wdu_rf64_layout.png
+	@test -s doc/wdu_layout.png -a -s doc/wdu_place.png -a -s doc/wdu_revb_layout.png -a -s doc/wdu_1ghz_layout.png -a -s doc/wdu_compact_layout.png -a -s doc/wdu_square_layout.png -a -s doc/wdu_rf64_layout.png
 
 clean:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* $(BUILD)/8_*

@@ -646,6 +646,146 @@ that decided something follow the table.
      - 0
      - 7,158
      - release_1_5
+   * - 64-word derivative, ``slice_columns``, 2 um keep-outs
+     - ca20788 (tree)
+     - placement
+     - +224.3
+     - 0
+     - -0.9
+     - 16 (trial)
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, ``two_rows``, 2 um keep-outs
+     - ca20788 (tree)
+     - placement
+     - +186.4
+     - 0
+     - -4.5
+     - 17 (trial)
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, first global route stage
+     - ca20788 (tree)
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 6 edges
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, placement density 0.75
+     - ca20788 (tree)
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 14 edges
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, 4 um keep-outs, halves 28.032 um apart
+     - ca20788 (tree)
+     - final
+     - +246.5
+     - 0
+     - +10.2
+     - 1 edge
+     - 10
+     - 9,291
+     - rf64_derivative
+   * - 64-word derivative, ``two_rows``, 3 um routing band
+     - ca20788 (tree)
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 6 edges
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, halves 28.08 um apart, 4 um keep-outs
+     - ca20788 (tree)
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 13 edges
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, channels kept to the macros' top
+     - f33fa4b
+     - final
+     - +202.2
+     - 0
+     - +12.2
+     - 6 edges
+     - 0
+     - 9,275
+     - rf64_derivative
+   * - 64-word derivative, the same, sign-off
+     - f33fa4b
+     - sign-off
+     - +198.3
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 9,187
+     - rf64_derivative
+   * - 64-word derivative, channels kept 18 um
+     - f33fa4b (tree)
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 10 edges
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, port buffers at pins, full / 18 um keep-out
+     - f85117d (tree)
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 4 / 1 edges
+     - 
+     - 
+     - rf64_derivative
+   * - 64-word derivative, 186 row pairs, committed flow
+     - 5f06c1d
+     - final
+     - +162.3
+     - 0
+     - +11.6
+     - 2 edges
+     - 0
+     - 9,276
+     - rf64_derivative
+   * - 64-word derivative, sign-off
+     - 5f06c1d (flow)
+     - sign-off
+     - +166.4
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 9,189
+     - rf64_derivative
+   * - square-slot derivative, ECO hold margin 8.5 ps, slack check
+     - f7c1eec (flow)
+     - sign-off (slack)
+     - +219.3
+     - 0
+     - +11.6
+     - 
+     - 
+     - 
+     - release_1_6
 
 .. toctree::
 
@@ -674,3 +814,5 @@ that decided something follow the table.
    square_derivative
    release_1_4
    release_1_5
+   rf64_derivative
+   release_1_6

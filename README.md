@@ -17,16 +17,73 @@ compact derivative, `wdu_compact`, has that changed function with ring free
 lists in a shorter outline with revision A's pins, and draws less power. The
 square-slot derivative, `wdu_square`, has the compact derivative's function
 in a square die of 125.82 um with the intake on the west edge and the
-outputs on the east. The specification, interface, design review and
-integration notes are in `doc/`.
+outputs on the east. The 64-word register file derivative, `wdu_rf64`,
+has the compact derivative's function with each staging slice in two 64 x 64
+register files, behind revision A's north pins in a taller outline. The
+specification, interface, design review and integration notes are in
+`doc/`.
 
 ![routed block, cells and macros](doc/wdu_layout.png)
 
 Revision B: [doc/wdu_revb_layout.png](doc/wdu_revb_layout.png). 1 GHz grade:
 [doc/wdu_1ghz_layout.png](doc/wdu_1ghz_layout.png). Compact derivative:
 [doc/wdu_compact_layout.png](doc/wdu_compact_layout.png). Square-slot
-derivative: [doc/wdu_square_layout.png](doc/wdu_square_layout.png). These
-four mark the spare cells in green.
+derivative: [doc/wdu_square_layout.png](doc/wdu_square_layout.png).
+64-word register file derivative:
+[doc/wdu_rf64_layout.png](doc/wdu_rf64_layout.png). These five mark the
+spare cells in green.
+
+## Release 1.6: the 64-word register file derivative
+
+The 64-word register file derivative is the WDU for a chip whose
+register-file compiler builds two-port instances of at most 64 words of 64
+bits (`fakeregfile_64x64`). It has the compact derivative's function and
+bench, revision A's clocks, port budgets and north pins at revision A's x
+coordinates, order and layers, and its own locked limits: the compact
+derivative's, with a die of at most 21,000 um2 and no power bound
+(specification, *64-word register file derivative*). Each staging slice is a
+wrapper with the base wrapper's ports around two macros, entries 0 to 63 and
+64 to 127, with a select register that loads on reads
+(`rtl/rf64/wdu_sram.sv`, chosen by `design_rf64.json`); the locked bench
+passes unchanged, and `make rf64-half-counts` shows every half of every
+slice read and written in the workload. The derivative has its own
+constraints (`constraints/wdu_rf64_*.sdc`, the derate on the 64-word macro),
+settings and floorplan script: revision A's width and 186 row pairs, the
+macros at revision A's ten places as columns of a slice's two halves
+28.08 um apart, the channels kept from the global placement up to the upper
+macros' pins, and each port's buffer at its pin (`make final
+DERIVATIVE=rf64`). The released layouts keep their files; the shared edits
+keep their defaults, and release 1.5's layouts are held to their checksums
+by `make release-1-5-check`.
+
+| figure | compact derivative | 64-word register file derivative |
+|---|---|---|
+| die | 193.32 x 82.08 um, 15,867.7 um2 | 193.32 x 104.76 um, 20,252.2 um2 (limit 21,000) |
+| macros | 10 x 128 x 64, 2,809.0 um2 | 20 x 64 x 64, 4,681.6 um2 |
+| cell area, utilization | 4,369.9 um2, 49.28% | 4,506.9 um2, 48.87% |
+| routed wire | 304,978 um | 360,333 um |
+| global route, gcell edges over when detailed routing starts | 6 | 2 (target 0, listed) |
+| setup at SS (func, shift), hold at FF | +215.7, +959.4, +9.9 ps | +166.4, +948.1, +10.6 ps |
+| power, workload at TT (estimate) | 27.01 mW | 43.57 mW (macros 30.41) |
+| power without the macros, like for like (estimate) | 11.80 mW | 13.15 mW |
+| static drop, worst rail (estimate) | 0.66% | 0.59% (limit 1.5%) |
+| hold cells | 2,167 (157.0 um2) | 2,543 (193.8 um2) |
+| coverage, mutants | 100% and 99.0%; 93.3% and 100% | 100% and 99.1%; 93.3% and 100% |
+
+The square-slot derivative is re-released for its hold margin alone. Sign-off
+read +4.3 ps of hold at FF on it in release 1.5, where the routed ECO's
+timer read +7.1 ps; the offset comes from sign-off's own extraction (up to
+2.1 ps) and delay calculation at macro clock pins (about 1.0 ps), so the
+square's and the derivative's ECO now keep 8.5 ps by the flow's timer. The
+square's layout before the ECO is release 1.5's, and sign-off reads +11.6 ps
+of hold on the new one (its slack check, on the committed flow).
+
+The derivative's figures are from its sign-off run on the flow of 5f06c1d
+(`runs/rf64_derivative.rst`, which also compares two macro arrangements at
+placement and gives the closure steps), the compact's from release 1.4's
+run. Open: the derivative's global route enters detailed routing 2 gcell
+edges over (`signoff/pending`, after eight attempts), and the square's 1.
+
 
 ## Release 1.5: the square-slot derivative
 
@@ -299,8 +356,36 @@ does not apply, since its pins are on other edges by design. One target of
 the project's own is missed and listed in `signoff/pending`: its global route
 ends one gcell edge over the adjusted capacity, against none.
 
+The 64-word register file derivative passed every check of its sign-off
+but `record` on the flow of 5f06c1d (`wdu_rf64`, 28 passed, 5 not
+applicable for the command's own reasons), with the lock, its design, bench,
+coverage and mutants, and every own check: the floorplan check under its
+rule with three bad layouts, the Vt check, the comparison of its north pins
+with revision A's on the raised edge, skew and insertion, the scan shift
+simulation, the four-state reset simulation of its final netlist, the spare
+check with its two bad layouts and the half counts. Its recorded run is
+the release run (record *Release 1.6*, `runs/release_1_6.rst`). One target
+of the project's own is missed and listed in `signoff/pending`: its global
+route enters detailed routing 2 gcell edges over, against none.
+
 Known weaknesses, found by the mutant check, by the runs and by reasoning,
 and left alone:
+
+- The 64-word derivative's global route enters detailed routing 2 gcell
+  edges one track over, just above the middle macro columns; eight attempts
+  left 1 to 14, and one edge was reached only where the outline sat 0.1
+  points over the utilization floor or at a macro pitch that breaks M4
+  spacing (`runs/rf64_derivative.rst`). Detailed routing ends clean.
+- A mutant of the 64-word derivative's wrapper that enables both halves on
+  every read passes the locked bench, since the read data is the same; the
+  half count, not the bench, fails it.
+- The routed ECO of the square and of the 64-word derivative keeps 8.5 ps
+  of hold by the flow's timer, 5 ps plus the largest offset to sign-off
+  measured at the square's ten worst endpoints (3.1 ps). That sample bounds
+  only itself; sign-off's own hold figure is what holds the 5 ps.
+- Only the 64-word derivative places port buffers at their pins. In the
+  released layouts a port's buffer stands where the placement put it, in
+  revision A a median 12 um and at most 120 um from its pin.
 
 - The square-slot derivative's global route ends with one gcell edge one
   track over the capacity that the shared layer adjustment leaves, at a
@@ -310,10 +395,6 @@ and left alone:
   compact derivative, as released, ended its first global route 12 gcell
   edges over and entered detailed routing 6 edges over; its layout stays as
   released.
-- The square's hold slack at FF is +4.3 ps at sign-off, the thinnest of the
-  layouts and under the 5 ps that the others keep for the top's flat
-  timing, on a macro write-data input that the routed ECO holds at 5 ps by
-  the flow's own timer. The integration notes say so.
 - The square's pin script keeps pins clear of the core grid's straps only:
   four north pins stand in line with the north macros' own M5 straps and
   leave the edge sideways, and the side pins that straps push south are not
@@ -425,7 +506,8 @@ at a time: the sign-off command's lock, design, bench, coverage and mutant
 checks, the 1 GHz grade's lock, design and bench checks with the bench at
 1.0 ns, the same three checks of the compact derivative at 1.176 ns and of
 the grade's changed width mode 3 design at 1.0 ns, the square-slot
-derivative's lock and design checks (its bench is the compact's), the flow
+derivative's lock and design checks (its bench is the compact's), the
+64-word register file derivative's lock, design and bench checks, the flow
 through global placement and the scan stitch, the equivalence proof of the
 stitched netlist against the RTL, the early sign-off on that layout, the
 floorplan and Vt checks, the scan shift simulation, the four-state reset
@@ -447,8 +529,14 @@ with an out-of-order release planted (`make compact-order-must-fail`) and the
 syntheses of revision A and the grade against release 1.3's (`make
 base-synthesis-check`), the square-slot derivative (`make signoff-square`, or
 any stage with `DERIVATIVE=square`) with its floorplan rule's bad layouts
-(`make floorplan-rule-cases`), and revision A's and the compact's final
-layouts against release 1.4's checksums (`make release-1-4-check`). The parts
+(`make floorplan-rule-cases`), the 64-word register file derivative (`make
+signoff-rf64`, or any stage with `DERIVATIVE=rf64`) with its floorplan
+rule's bad layouts (`make rf64-floorplan-rule-cases`) and the count of each
+macro half's reads and writes (`make rf64-half-counts`), revision A's and
+the compact's final layouts against release 1.4's checksums (`make
+release-1-4-check`), and both changes of width mode 3 and the square's
+routed layout before its ECO against release 1.5's (`make
+release-1-5-check`). The parts
 run as jobs, `SIGNOFF_JOBS` at a time (3 by default), each after the jobs
 whose files it reads; each job's log is in `build/signoff_jobs/`, whole
 sign-off runs take a lock one at a time, and a job fails when a job that it
@@ -477,12 +565,13 @@ is not part of the repository.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `model/` | the project's model of the SRAM macro |
+| `model/` | the project's models of the SRAM macros |
 | `tb/` | the self-checking testbench and the reference model |
 | `tests/` | scan shift and four-state reset benches, and the project's own check cases |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, and the 64-word derivative's own pair |
 | `rtl/compact/` | the compact derivative's ring free list, which its file list names in place of `rtl/wdu_free_list.sv` |
-| `eco/` | metal-only patches, the RTL patch of the width mode 3 change, release 1.2's base checksums, release 1.3's synthesis checksums, release 1.4's layout checksums and the notes on writing a change |
+| `rtl/rf64/` | the 64-word register file derivative's staging wrapper of two macros, which its file list names in place of `rtl/wdu_sram.sv` |
+| `eco/` | metal-only patches, the RTL patch of the width mode 3 change, release 1.2's base checksums, release 1.3's synthesis checksums, release 1.4's and release 1.5's layout checksums and the notes on writing a change |
 | `flow/` | one Tcl script per stage, settings, the pin file |
 | `scripts/` | the pin-file generators, the project's own checks, the hand-off scripts and the run sampler |
 | `tools/` | the tool-specific make include and scripts |
