@@ -1,11 +1,13 @@
 # Release 1.5's layouts (commit 4f4e017, run record Release 1.5): the final
 # DEF, netlist and parasitics of both changes of width mode 3 and of the
 # square-slot derivative, and the square's routed DEF and parasitics before
-# its ECO, which the ECO left unchanged. They come from a fresh clone of that
-# commit built with an empty build folder by make signoff (run record
-# Release 1.6). make release-1-5-check holds both changes and the square's
-# routed layout to them. The square's final files are re-released in 1.6
-# for its hold margin, so their lines stand here as the record of 1.5.
+# its ECO, which the ECO left unchanged. They are the files that a clean
+# clone of 4b3e207 (the same flow) built with an empty build folder by make
+# signoff, and a fresh clone of 4f4e017 built the same way gave the same
+# eleven files (run record Release 1.6). make release-1-5-check holds both
+# changes and the square's routed layout to them. The square's final files
+# are re-released in 1.6 for its hold margin, so their lines stand here as
+# the record of 1.5.
 aa971393e2248a5c8347ceb5414b3719c2c43a89da8023d86e688aab04f9d597  build/wdu_revb_eco_mode3/final.def
 2051c8e390ff1b496c2a66e638b4223e04dd6123e7b03c96a482f88351c4d96e  build/wdu_revb_eco_mode3/final.v
 72ad050ec11c83805ef17c6b78e940516b416dbfdba09bddf4091a92d66f8214  build/wdu_revb_eco_mode3/final.spef
