@@ -786,6 +786,26 @@ that decided something follow the table.
      - 
      - 
      - release_1_6
+   * - release 1.6, 64-word derivative
+     - fe550e2
+     - sign-off
+     - +166.4
+     - 0
+     - +10.6
+     - 2 edges
+     - 0
+     - 9,189
+     - release_1_6
+   * - release 1.6, square-slot derivative
+     - fe550e2
+     - sign-off
+     - +219.3
+     - 0
+     - +11.6
+     - 1 edge
+     - 0
+     - 7,202
+     - release_1_6
 
 .. toctree::
 

@@ -118,20 +118,37 @@ wdu_revb_eco_trial,setup_slack_ns,0.173539
 wdu_revb_eco_trial,synth_cells,27156
 wdu_revb_eco_trial,timed_endpoints,46918
 wdu_revb_eco_trial,wire_length_um,347726
+wdu_rf64,bench_close_latency_cycles,13
+wdu_rf64,bench_cycles,7105
+wdu_rf64,bench_lane_quads_per_cycle,2
+wdu_rf64,bench_quads_per_cycle,2
+wdu_rf64,cell_area_um2,4506.91
+wdu_rf64,core_area_um2,18983.2
+wdu_rf64,die_area_um2,20252.2
+wdu_rf64,excepted_endpoints,268
+wdu_rf64,exceptions,41
+wdu_rf64,hold_slack_ns,0.010633
+wdu_rf64,max_delays_ns,1.176
+wdu_rf64,period_ns,1.176
+wdu_rf64,power_mw,43.5657
+wdu_rf64,setup_slack_ns,0.166395
+wdu_rf64,synth_cells,19575
+wdu_rf64,timed_endpoints,39318
+wdu_rf64,wire_length_um,360333
 wdu_square,bench_close_latency_cycles,13
 wdu_square,bench_cycles,7105
 wdu_square,bench_lane_quads_per_cycle,2
 wdu_square,bench_quads_per_cycle,2
-wdu_square,cell_area_um2,4349.04
+wdu_square,cell_area_um2,4392.71
 wdu_square,core_area_um2,14762.2
 wdu_square,die_area_um2,15830.7
 wdu_square,excepted_endpoints,268
 wdu_square,exceptions,41
-wdu_square,hold_slack_ns,0.004291
+wdu_square,hold_slack_ns,0.011605
 wdu_square,max_delays_ns,1.176
 wdu_square,period_ns,1.176
-wdu_square,power_mw,26.2855
-wdu_square,setup_slack_ns,0.219848
+wdu_square,power_mw,26.4186
+wdu_square,setup_slack_ns,0.219303
 wdu_square,synth_cells,19594
 wdu_square,timed_endpoints,37812
-wdu_square,wire_length_um,265127
+wdu_square,wire_length_um,265333

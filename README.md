@@ -76,13 +76,26 @@ timer read +7.1 ps; the offset comes from sign-off's own extraction (up to
 2.1 ps) and delay calculation at macro clock pins (about 1.0 ps), so the
 square's and the derivative's ECO now keep 8.5 ps by the flow's timer. The
 square's layout before the ECO is release 1.5's, and sign-off reads +11.6 ps
-of hold on the new one (its slack check, on the committed flow).
+of hold on the new one in the release run.
 
-The derivative's figures are from its sign-off run on the flow of 5f06c1d
-(`runs/rf64_derivative.rst`, which also compares two macro arrangements at
-placement and gives the closure steps), the compact's from release 1.4's
-run. Open: the derivative's global route enters detailed routing 2 gcell
-edges over (`signoff/pending`, after eight attempts), and the square's 1.
+Release 1.6 is commit fe550e2. Its release run, in one fresh clone with an
+empty build and an empty home folder (`runs/release_1_6.rst`), passed
+`.ci/run` (13 passed, 4 min 31 s) and then `make signoff MEASURE=1
+SIGNOFF_FLAGS=--record` (19 jobs, 1 h 32 min 27 s, status 0): SIGNOFF PASS
+for all eight layouts, every own check, the release 1.2, 1.3, 1.4 and 1.5
+gates, and the recorded rows unchanged but for the square's and the
+derivative's new ones. The derivative's figures above are that run's, equal
+to its sign-off on the flow of 5f06c1d (`runs/rf64_derivative.rst`, which
+also compares two macro arrangements at placement and gives the closure
+steps); the compact's are from release 1.4's run. Before any shared edit, a
+fresh clone of release 1.5 rebuilt with an empty build gave the eleven
+checksums of `eco/release_1_5.sha256`.
+
+Closed: every layout of release 1.5, and the 64-word derivative, are signed
+off in the release 1.6 run with every own check passed. Open: the
+derivative's global route enters detailed routing 2 gcell edges over and the
+square's 1, each against none (`signoff/pending`, after eight and six
+attempts); detailed routing finishes clean in both.
 
 
 ## Release 1.5: the square-slot derivative
@@ -356,15 +369,17 @@ does not apply, since its pins are on other edges by design. One target of
 the project's own is missed and listed in `signoff/pending`: its global route
 ends one gcell edge over the adjusted capacity, against none.
 
-The 64-word register file derivative passed every check of its sign-off
-but `record` on the flow of 5f06c1d (`wdu_rf64`, 28 passed, 5 not
-applicable for the command's own reasons), with the lock, its design, bench,
+The 64-word register file derivative is signed off (`wdu_rf64`, SIGNOFF
+PASS with 28 passed and 6 not applicable for the command's own reasons, the
+record check among them on the recording run, in the release 1.6 run at
+fe550e2), with the lock, its design, bench,
 coverage and mutants, and every own check: the floorplan check under its
 rule with three bad layouts, the Vt check, the comparison of its north pins
 with revision A's on the raised edge, skew and insertion, the scan shift
 simulation, the four-state reset simulation of its final netlist, the spare
-check with its two bad layouts and the half counts. Its recorded run is
-the release run (record *Release 1.6*, `runs/release_1_6.rst`). One target
+check with its two bad layouts and the half counts (`runs/release_1_6.rst`).
+The square-slot derivative was signed off again in that run after its
+hold fix, with every own check passed. One target
 of the project's own is missed and listed in `signoff/pending`: its global
 route enters detailed routing 2 gcell edges over, against none.
 
