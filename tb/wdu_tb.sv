@@ -95,6 +95,8 @@ module wdu_tb;
   real period_ns = 1.176;
   real clk_low_extra_ns = 0.0;
   int write_settle_cycles = 400;
+  // rows of the closed-wave table of the design under test, which the bench cannot read from a netlist
+  int wave_slots = 16;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -1255,25 +1257,28 @@ module wdu_tb;
     check_status(waves_launched, 8'h02, "after idle closes");
   endtask
 
-  // Rows 4 to 9 of the closed-wave table fill with the links held, then one
-  // beat closes two waves into rows 10 and 11 while row 9 is still unsent.
+  // The rows from row 4 that the credit lets fill with the links held (rows 4
+  // to 9 of 16, none of 10) fill, then one beat closes two waves into the
+  // next two rows while the held rows are still unsent.
   task automatic double_close_behind_held_rows(bit slot0_in_old_wave, inout logic [7:0] tag);
     int first;
     int fill;
+    int held;
+    held = wave_slots - 10;
     links_ready();
     width_next(1);
     tag = tag + 8'd2;
-    stream_draw(tag, 16 * ((20 - model.waves.size() % 16) % 16), 0);
+    stream_draw(tag, 16 * ((wave_slots + 4 - model.waves.size() % wave_slots) % wave_slots), 0);
     drain(3000);
     first = model.waves.size();
-    if (first % 16 != 4)
+    if (first % wave_slots != 4)
       fail($sformatf("bench: %0d waves before the held rows, expected row 4 next", first));
 
     desc_hold_low = 1'b1;
     lane_hold_low = 1'b1;
     fill = slot0_in_old_wave ? 14 : 15;
     tag = tag + 8'd2;
-    stream_draw(tag, 16 * 6 + fill, 0);
+    stream_draw(tag, 16 * held + fill, 0);
     stream_flush();
     width_next(0);
     if (slot0_in_old_wave) begin
@@ -1283,11 +1288,12 @@ module wdu_tb;
     end
     wait_intake_empty(400);
     wait_cycles(20);
-    if (model.waves.size() < first + 8 || model.waves[first + 6].kind != CLOSE_SPLIT
-        || model.waves[first + 7].kind != CLOSE_FULL || model.waves[first + 6].close_edge != model.waves[first + 7].close_edge)
+    if (model.waves.size() < first + held + 2 || model.waves[first + held].kind != CLOSE_SPLIT
+        || model.waves[first + held + 1].kind != CLOSE_FULL
+        || model.waves[first + held].close_edge != model.waves[first + held + 1].close_edge)
       fail($sformatf("bench: no double close after the held rows (%0d waves from %0d)", model.waves.size(), first));
-    if (desc_index > first + 5 || lane_index > first + 5)
-      fail($sformatf("bench: wave %0d in row 9 already left before the double close", first + 5));
+    if (desc_index > first || lane_index > first)
+      fail($sformatf("bench: a wave from %0d left with the links held", first));
     wait_cycles(50);
     links_ready();
     drain(3000);
@@ -1954,6 +1960,7 @@ module wdu_tb;
   initial begin : test_sequence
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("wave_slots=%d", wave_slots));
     void'($urandom(seed));
     ring_defaults();
     start_up();
