@@ -10,10 +10,12 @@ CELL_VARIANTS = $(SIM_DIR)/cell_variants.v
 MACRO_MODEL ?= model/fakeregfile_128x64.sv
 GATE_MODELS = $(MACRO_MODEL) $(CELL_VARIANTS) $(CELL_MODELS)
 
-SCAN_NETLIST ?= build/wdu/wdu_scan.v
-SCAN_TABLE ?= build/wdu/scan_chains.tsv
+# every caller names the netlist and chain table that it means, so that no
+# check falls back to a netlist from before the layout
+SCAN_NETLIST ?=
+SCAN_TABLE ?=
 RESET_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RESET_NETLIST ?= $(lastword $(wildcard $(SYNTH_NETLIST) build/wdu/wdu_scan.v build/wdu/4_place.v))
+RESET_NETLIST ?=
 
 .PHONY: scan-sim reset-sim reset-sim-netlist reset-sim-rtl
 
@@ -25,7 +27,10 @@ $(CELL_VARIANTS): tests/gate/cell_variants.py $(CELL_MODELS)
 
 scan-sim: $(CELL_VARIANTS)
 	$(MODELS_FOUND)
-	@test -s $(SCAN_NETLIST) || { echo "scan-sim: FAIL, no $(SCAN_NETLIST)"; exit 1; }
+	@test -n "$(SCAN_NETLIST)" -a -n "$(SCAN_TABLE)" || { echo "scan-sim: FAIL, no netlist or chain table named"; exit 1; }
+	@test -s "$(SCAN_NETLIST)" || { echo "scan-sim: FAIL, no $(SCAN_NETLIST)"; exit 1; }
+	@test -s "$(SCAN_TABLE)" || { echo "scan-sim: FAIL, no $(SCAN_TABLE)"; exit 1; }
+	@echo "scan-sim: netlist $(SCAN_NETLIST), chains $(SCAN_TABLE)"
 	@mkdir -p $(SIM_DIR)/scan
 	python3 tests/scan/chain_table.py $(SCAN_TABLE) $(SCAN_NETLIST) $(SIM_DIR)/scan/scan_chains.svh
 	tests/gate/run_check.sh scan-sim $(SIM_DIR)/scan/scan_sim.log "scan shift: PASS" $(SIM_TIME_LIMIT_S) \
@@ -35,7 +40,8 @@ reset-sim: reset-sim-netlist reset-sim-rtl
 
 reset-sim-netlist: $(CELL_VARIANTS)
 	$(MODELS_FOUND)
-	@test -s "$(RESET_NETLIST)" || { echo "reset-sim: FAIL, no netlist"; exit 1; }
+	@test -n "$(RESET_NETLIST)" || { echo "reset-sim: FAIL, no netlist named"; exit 1; }
+	@test -s "$(RESET_NETLIST)" || { echo "reset-sim: FAIL, no $(RESET_NETLIST)"; exit 1; }
 	@echo "reset-sim: netlist $(RESET_NETLIST)"
 	tests/gate/run_check.sh reset-sim-netlist $(SIM_DIR)/reset/reset_netlist.log "reset sim: PASS" $(SIM_TIME_LIMIT_S) \
 	  $(GATE_SIM) tests/reset/reset_tb.sv $(RESET_NETLIST) $(GATE_MODELS) --top reset_tb
@@ -48,8 +54,9 @@ reset-sim-rtl:
 	tests/gate/run_check.sh reset-sim-rtl $(SIM_DIR)/reset/reset_rtl.log "reset sim: PASS" $(SIM_TIME_LIMIT_S) \
 	  $(GATE_SIM) tests/reset/reset_tb.sv $(RESET_RTL_FILES) $(MACRO_MODEL) $(CELL_MODELS) --top reset_tb
 
-# the sign-off bench at the smallest legal WAVE_SLOTS, built from a copy of
-# the RTL with that default, since the bench may not override parameters
+# The sign-off bench at the smallest legal WAVE_SLOTS, built from a copy of
+# the RTL with that default, since the bench may not override parameters. The
+# bench cannot read the row count from the design, so the run line gives it.
 SLOTS10_DIR = build/slots10
 BENCH_MODELS = model/fakeregfile_128x64.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 .PHONY: bench-slots10
@@ -66,7 +73,7 @@ bench-slots10:
 	passed=0; failed=0; \
 	while read -r run; do \
 	  log=$(SLOTS10_DIR)/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \
-	  timeout 120 $(SLOTS10_DIR)/obj/Vwdu_tb $$run +period_ns=1.176 > $$log 2>&1 || true; \
+	  timeout 120 $(SLOTS10_DIR)/obj/Vwdu_tb $$run +period_ns=1.176 +wave_slots=10 > $$log 2>&1 || true; \
 	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "PASS $$run"; \
 	  else \
