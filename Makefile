@@ -298,7 +298,7 @@ ci-vt: ci-flow
 
 # one after the other, since both make the simulator's cell variants
 ci-scan-sim: ci-flow
-	$(MAKE) scan-sim
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/wdu_scan.v SCAN_TABLE=$(BUILD)/scan_chains.tsv
 
 ci-reset-sim: ci-scan-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/wdu_scan.v
@@ -621,15 +621,18 @@ spare-check spare-check-case:
 	@echo "$@: FAIL, revision A has no spare cells"; exit 1
 endif
 
-# the project's own checks of the final layout; each runs, and any failure
-# fails the target at the end
+# The project's own checks of the final layout; each runs, and any failure
+# fails the target at the end. The simulations read the final netlist, which
+# the hand-off folder holds, in a folder apart from CI's simulations of the
+# stitched netlist.
 own-checks:
 	failed=0; \
 	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
 	LAYOUT=$(BUILD)/final.odb $(PNR) scripts/check_vt.tcl || failed=$$((failed + 1)); \
 	$(MAKE) skew || failed=$$((failed + 1)); \
-	$(MAKE) scan-sim || failed=$$((failed + 1)); \
-	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
+	$(MAKE) scan-sim SIM_DIR=$(BUILD)/final_sim SCAN_NETLIST=$(BUILD)/final.v \
+	  SCAN_TABLE=$(BUILD)/scan_chains.tsv || failed=$$((failed + 1)); \
+	$(MAKE) reset-sim SIM_DIR=$(BUILD)/final_sim RESET_NETLIST=$(BUILD)/final.v || failed=$$((failed + 1)); \
 	echo "own checks: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -1277,8 +1280,9 @@ signoff-square-checks:
 # From a clean tree to the GDS and the views, then the whole sign-off, the
 # project's own checks and the hand-off folder of every layout: revision A,
 # revision B, the 1 GHz grade, the change of width mode 3 on revision B's and
-# on the grade's base, the metal-only stage's refusal cases and the compact
-# derivative, with the release gates. The parts run as jobs, SIGNOFF_JOBS at a
+# on the grade's base, the metal-only stage's refusal cases and the compact,
+# square-slot and 64-word derivatives, with the release gates and the
+# sign-off bench at WAVE_SLOTS = 10. The parts run as jobs, SIGNOFF_JOBS at a
 # time, each after the jobs whose files it reads. A job's output goes to
 # build/signoff_jobs/NAME.log. A job fails when it fails itself, and a job
 # whose prerequisite failed is not run and counts as failed. Any failure
@@ -1334,7 +1338,8 @@ whole_signoff = { $(if $(filter --record,$(SIGNOFF_FLAGS))$(filter yes,$(SIGNOFF
 
 # jobs in the order in which they start
 SIGNOFF_JOB_NAMES = mode3-rtl wdu-stitch wdu-layout 1ghz-layout revb-layout compact-layout square-layout rf64-layout \
-  wdu-checks release-1-4 revb-checks 1ghz-checks eco-cases compact-checks square-checks rf64-checks mode3-revb mode3-1ghz release-1-5
+  wdu-checks release-1-4 revb-checks 1ghz-checks eco-cases compact-checks square-checks rf64-checks mode3-revb mode3-1ghz release-1-5 \
+  bench-slots10
 
 # Revision B starts from revision A's stitched netlist, the own checks of
 # revision B, the grade and the three derivatives read revision A's final
@@ -1364,6 +1369,7 @@ job_mode3-1ghz = signoff-mode3 GRADE=1GHZ
 job_eco-cases = eco-patch-cases REVISION=B
 job_release-1-4 = release-1-4-check
 job_release-1-5 = release-1-5-check
+job_bench-slots10 = bench-slots10
 
 .PHONY: signoff-jobs $(addprefix job-,$(SIGNOFF_JOB_NAMES)) release-1-4-check release-1-5-check signoff-wdu-stitch signoff-wdu-layout signoff-wdu-checks
 .PHONY: signoff-revb-layout signoff-revb-checks signoff-1ghz-layout signoff-1ghz-checks signoff-compact-layout signoff-compact-checks
