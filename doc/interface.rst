@@ -12,7 +12,9 @@ All core ports are sampled and driven on the rising edge of ``clk``, and all
 ring ports on the rising edge of ``ring_clk``. A valid/ready transfer
 completes at an edge where both are high. Once the block raises a valid, it
 holds the valid and its data until the transfer completes, except that a core
-reset drops it.
+reset drops it. The intake takes a beat only at an edge where ``quad_valid``
+and ``quad_ready`` are both high, and a beat that has not been taken may be
+changed or withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -283,17 +285,26 @@ Ring registers
      - ``FLAGS``
      - RO
      - 0x00
-     - [0] an open wave is present, [1] staging is empty, [7:2] zero
+     - [0] an open wave is present, [1] every staging entry is free, [7:2]
+       zero. An entry leaves its free list at its quad's SRAM write and
+       returns when its beat is read. Bit 0 is set at the allocation, one
+       edge before the write, so ``FLAGS`` reads 0x03 for one cycle as the
+       first quad of a wave enters an empty block.
    * - others
      - 
      - RO
      - 0x00
      - 
 
-A wave counts as launched when its descriptor is accepted. The status
-registers show the last status word that the ring node has received, which
-the core refreshes continuously, so a read returns a value a few ring cycles
-old. All three status registers come from one status word.
+A wave counts as launched when its descriptor is accepted, and the count
+wraps at 65,536, as the sequence number does. The status registers show the
+last status word that the ring node has received, which the core refreshes
+continuously, so a read returns a value at most 12 ring periods old. All
+three status registers come from one status word. A ring reset clears them to
+0x00, and the first word captured after it is one that the core loaded
+before the reset, because the core holds its request and word until they
+are acknowledged. Within 12 ring periods after a ring reset ends, a status
+read may therefore return 0x00 or a word from before the reset.
 
 The threshold and mode registers are copied into the core. The core's copy
 changes all its bits at one ``clk`` edge, within 12 ring periods of the ring
@@ -364,13 +375,17 @@ Reset behaviour at the ports
    * - ``rst_n`` low for less than three periods
      - not supported. The reset may be missed.
    * - ``ring_rst_n`` falls
-     - at the second (or third) ``ring_clk`` edge, ``ring_out_valid`` falls and
-       ring bytes are dropped until the reset ends. Core ports are not
-       affected.
+     - a byte sampled at the second (or third) ``ring_clk`` edge is still
+       forwarded. From the third (or fourth) edge until the reset ends,
+       ``ring_out_valid`` is low and ring bytes are dropped. Core ports are
+       not affected.
    * - ``ring_rst_n`` rises
-     - at the second (or third) ``ring_clk`` edge the node accepts a byte
-       again as a command byte. The registers hold their defaults, and the
-       core's threshold copy receives them.
+     - a byte sampled at the second (or third) ``ring_clk`` edge is dropped,
+       and the next valid byte is taken as a command byte. The registers hold
+       their defaults, and the core's threshold copy holds them within 12
+       ring periods.
+   * - ``ring_rst_n`` low for less than three ``ring_clk`` periods
+     - not supported. The reset may be missed.
 
 Scan
 ----

@@ -92,13 +92,14 @@ same beat, and the first non-empty quad after a core reset is always a
 boundary.
 
 ``quad_ready`` is a register, so one more beat can arrive after the block has
-decided to stall. It is high for the next cycle only if each bank has at least
-three free staging entries beyond those already promised to allocated quads,
-and the closed-wave table has at least seven free rows beyond those promised
-to closing waves. Three beats can still be in flight when the decision is
-made (the one in the intake register, one accepted at this edge and one at
-the next), each needing at most one entry a bank and two rows, and the
-seventh row covers the idle close of the wave that they leave open.
+decided to stall. It is high for the next cycle exactly when each bank has
+at least three free staging entries beyond those already promised to
+allocated quads and the closed-wave table has at least seven free rows
+beyond those promised to closing waves. Three beats can still be in flight
+when the decision is made (the one in the intake register, one accepted at
+this edge and one at the next), each needing at most one entry a bank and
+two rows, and the seventh row covers the idle close of the wave that they
+leave open.
 
 Width selector
 ~~~~~~~~~~~~~~
@@ -303,12 +304,15 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 The synchronized ring reset rises and falls at the second or third
-``ring_clk`` edge after ``ring_rst_n`` changes. While it is high the ring
-registers return to their defaults, ``ring_out_valid`` is low and bytes at
-``ring_in`` are dropped. The core is not reset. When the ring reset ends the
-node sends its whole threshold set, now the defaults, to the core, so both
-copies hold the defaults again. A byte offered in the first ring cycle after
-the reset ends is accepted as the command byte of a packet.
+``ring_clk`` edge after ``ring_rst_n`` changes. A byte sampled at the edge
+where it rises is still forwarded, because ``ring_out_valid`` is a plain
+register with no reset gate after it. From the next edge until the reset
+ends the ring registers return to their defaults, ``ring_out_valid`` is low
+and bytes at ``ring_in`` are dropped. The core is not reset. A byte sampled
+at the edge where the synchronized reset falls is dropped as well, and the
+next valid byte is taken as the command byte of a packet. When the ring reset
+ends the node sends its whole threshold set, now the defaults, to the core,
+so the core's copy holds the defaults within 12 ring periods (120 ns).
 
 Clock crossings
 ---------------
