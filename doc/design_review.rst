@@ -105,7 +105,9 @@ First review
      - No held beat. The credit reserves entries and table rows for every
        beat still in flight, and the allocator closes two waves a cycle.
      - ``backpressure`` at ``WAVE_SLOTS`` = 16 in sign-off, and the same bench
-       at 10 by ``make bench-slots10``
+       at 10 by ``make bench-slots10``, a job of ``make signoff`` (12 of 12
+       runs passed, run record *Revision A's final netlist in the scan shift
+       simulation, and the bench at ten rows*)
    * - DR-10
      - Running the same flow for revision B would stitch the chains again and
        change the frozen scan-inserted netlist.

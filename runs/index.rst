@@ -806,6 +806,16 @@ that decided something follow the table.
      - 0
      - 7,202
      - release_1_6
+   * - revision A rebuilt, scan shift of its final netlist
+     - d98166c
+     - sign-off
+     - +152.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,680
+     - final_netlist_checks
 
 .. toctree::
 
@@ -836,3 +846,4 @@ that decided something follow the table.
    release_1_5
    rf64_derivative
    release_1_6
+   final_netlist_checks

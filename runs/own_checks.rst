@@ -63,6 +63,15 @@ and seen to fail. The bad inputs were made in scratch folders under
    * - scan shift simulation
      - a chain table with wrong lengths and a flipped parity
      - FAIL on the three chains concerned
+   * - scan shift simulation
+     - revision A's final netlist with the scan enable of
+       ``u_allocator.buffer_coverage[0][0]`` tied to 0
+     - FAIL on chain 9, 390 mismatches; the other 15 pass (record *Revision
+       A's final netlist in the scan shift simulation, and the bench at ten
+       rows*)
+   * - scan shift and four-state reset simulations
+     - no netlist named
+     - FAIL, no netlist named, each time
    * - four-state reset simulation
      - the routed netlist with the reset of the ``lane_valid`` register cut
      - ``lane_valid`` unknown in 398 of 400 samples, FAIL

@@ -91,6 +91,17 @@ steps); the compact's are from release 1.4's run. Before any shared edit, a
 fresh clone of release 1.5 rebuilt with an empty build gave the eleven
 checksums of `eco/release_1_5.sha256`.
 
+Since release 1.6, revision A's own checks simulate its final netlist, the
+one in its hand-off folder, and `make signoff` also runs the bench at
+`WAVE_SLOTS` = 10 with the locked bench, which now takes the row count on
+its run line. A fresh clone of d98166c with an empty build and home folder
+passed `.ci/run` (13 passed, 4 min 36 s) and `make signoff MEASURE=1` (20
+jobs, 1 h 45 min 50 s): SIGNOFF PASS for all eight layouts, every own check
+among them the scan shift of revision A's final netlist through its 16
+chains, the bench at ten rows (12 of 12 runs), and every layout equal to
+release 1.6's (record *Revision A's final netlist in the scan shift
+simulation, and the bench at ten rows*).
+
 Closed: every layout of release 1.5, and the 64-word derivative, are signed
 off in the release 1.6 run with every own check passed. Open: the
 derivative's global route enters detailed routing 2 gcell edges over and the
@@ -294,7 +305,7 @@ its own cell ceiling, die area and power.
 | utilization | 49%, 55% after the strip | 49.29% | 55.47%, spares included | 53.56%, spares included | 49.28%, spares included | `scripts/check_floorplan.tcl` |
 | static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.55% (estimate) | 0.71% (estimate) | 0.66% (estimate) | sign-off ir |
 | routing layers | signals M1 to M7 | M2 to M7, nothing on M8 or M9 | same | same | same | sign-off routing, floorplan check |
-| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation passes | revision A's chains, shift simulation passes | its own 16 chains of 113 to 577, shift simulation passes | its own 16 chains of 113 to 456, shift simulation passes | floorplan check, `make scan-sim` |
+| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation of the final netlist passes (from the run at d98166c, below) | revision A's chains, shift simulation of the final netlist passes | its own 16 chains of 113 to 577, the same | its own 16 chains of 113 to 456, the same | floorplan check, `make scan-sim` on each final netlist |
 | north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | 1,408 of 1,408 equal | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
 | DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% and 98.2% | same | same at 1.0 ns | 100% and 99.0% | sign-off coverage |
@@ -551,8 +562,8 @@ macro half's reads and writes (`make rf64-half-counts`), revision A's and
 the compact's final layouts against release 1.4's checksums (`make
 release-1-4-check`), and both changes of width mode 3 and the square's
 routed layout before its ECO against release 1.5's (`make
-release-1-5-check`). The parts
-run as jobs, `SIGNOFF_JOBS` at a time (3 by default), each after the jobs
+release-1-5-check`), and the bench at `WAVE_SLOTS` = 10 (`make
+bench-slots10`). The parts run as jobs, `SIGNOFF_JOBS` at a time (3 by default), each after the jobs
 whose files it reads; each job's log is in `build/signoff_jobs/`, whole
 sign-off runs take a lock one at a time, and a job fails when a job that it
 needs has failed. `make signoff MEASURE=1` samples the run from outside and
@@ -564,8 +575,9 @@ eco-metal ECO_PATCH=eco/NAME.patch` applies a patch to revision B (or, with
 `build/wdu_revb_eco_NAME` (or `build/wdu_1ghz_eco_NAME`), and `make
 spare-check` measures the spares of a final layout. `make handoff` builds a
 layout's hand-off folder on its own; its contents are listed in the
-integration notes. `make bench-slots10` runs the bench at `WAVE_SLOTS` = 10,
-which the bench itself cannot set.
+integration notes. `make bench-slots10` builds the bench at `WAVE_SLOTS` =
+10 from a copy of the RTL with that default, and gives the bench the row
+count on its run line.
 
 The project needs the installed `signoff` command, which is the sign-off, the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD,
