@@ -305,7 +305,7 @@ its own cell ceiling, die area and power.
 | utilization | 49%, 55% after the strip | 49.29% | 55.47%, spares included | 53.56%, spares included | 49.28%, spares included | `scripts/check_floorplan.tcl` |
 | static drop, block share | 1.5% a rail | 0.59% (estimate) | 0.55% (estimate) | 0.71% (estimate) | 0.66% (estimate) | sign-off ir |
 | routing layers | signals M1 to M7 | M2 to M7, nothing on M8 or M9 | same | same | same | sign-off routing, floorplan check |
-| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation of the final netlist passes (from the run at d98166c, below) | revision A's chains, shift simulation of the final netlist passes | its own 16 chains of 113 to 577, the same | its own 16 chains of 113 to 456, the same | floorplan check, `make scan-sim` on each final netlist |
+| scan | 16 chains, at most 1,100 flops | 16 chains of 113 to 577, shift simulation of the final netlist passes (run at d98166c, above) | revision A's chains, shift simulation of the final netlist passes | its own 16 chains of 113 to 577, the same | its own 16 chains of 113 to 456, the same | floorplan check, `make scan-sim` on each final netlist |
 | north and west pins after the strip | revision A's exactly | | 1,408 of 1,408 equal | 1,408 of 1,408 equal | 1,408 of 1,408 equal | `scripts/compare_pins.py` |
 | DRC, LVS, router | no violation | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, routing |
 | coverage | 90% of lines and branches | 99.6% and 98.2% | same | same at 1.0 ns | 100% and 99.0% | sign-off coverage |
